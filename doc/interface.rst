@@ -74,7 +74,7 @@ Port                  Dir    Width   Function
 ``s_hreadyout``       out    1       transfer done
 ``s_hresp``           out    1       error response
 ``s_irq``             out    1       interrupt, high level
-``n_hclk`` ...        out            twin of each south request port above,
+``n_hclk`` to         out            twin of each south request port above,
 ``n_hready``                         ``s_hclk`` and ``s_hresetn`` included
 ``n_hrdata``          in     32      response of the instance above
 ``n_hreadyout``       in     1       response of the instance above
@@ -113,7 +113,9 @@ of every word.
 Bit cell ``k`` holds a transition when ``b[k] != b[k-1]``. For bit cell 0,
 ``b[k-1]`` is bit 3 of the last valid word, whatever gaps lie between, and
 ``b[k-2]`` is bit 2 of that word (bit 3 for bit cell 1). After a compute
-reset both are 0. The history is kept across a track start.
+reset both are 0. The history is kept across a track start. The count
+``k`` runs over verify words too, so a verify pass starts with its own
+``TRACK_START`` and the images of the sectors that it verifies.
 
 The lookahead bit ``b[k+1]`` of bit cell 3 is bit 0 of the word in the next
 cycle if that word is valid. Otherwise it is ``b[k]``, because a gap repeats
@@ -181,7 +183,8 @@ total that is not open is not published. The total published at a
 ``wr_sos`` word holds exactly the write words before it. A published total
 appears in ``ATI_TOTAL``, ``ATI_COUNT`` steps by one, and
 ``IRQ_STATUS.ati_over`` is set if the total is greater than
-``ATI_THRESHOLD``. A publication that finds the previous one still crossing
+``ATI_THRESHOLD`` as it is at the ``hclk`` edge at which ``ATI_TOTAL`` is
+updated. A publication that finds the previous one still crossing
 to the fabric domain is lost and sets ``IRQ_STATUS.ati_lost``. A sector
 lasts far longer than the crossing (under 40 ns), so this happens only with
 a flush right next to a ``wr_sos``.
@@ -213,8 +216,9 @@ needed by write word ``n`` when ``(offset + 4n + T + 2) >> 6`` reaches
 5.3 Underrun
 ------------
 
-When a write or verify word needs an image word that has not been taken in
-time, ``STATUS.underrun1`` or ``STATUS.underrun2`` is set and
+A word taken fewer than 8 cycles before the first word that needs it may
+be late. When a write or verify word needs an image word that has not been
+taken in time, ``STATUS.underrun1`` or ``STATUS.underrun2`` is set and
 ``IRQ_STATUS.underrun`` is set. The codes and ATI terms of that track are
 not defined from that word until the next ``TRACK_START``, which clears the
 two status flags.
@@ -232,6 +236,10 @@ the new image. Firmware sets the discard flag when a compute reset cut an
 image short, because after a reset the block has no record of it. The
 buffer manager sends a new image only after its ``TRACK_START`` is done.
 
+The block is idle after at least 64 ``cclk`` cycles without a valid word
+and with ``STATUS.busy`` low. ``cclk`` may stop, or restart at another
+frequency, only while the block is idle.
+
 6. Table, weights and LMS
 =========================
 
@@ -240,9 +248,10 @@ buffer manager sends a new image only after its ``TRACK_START`` is done.
 
 Each lane has its own copy of the 128-entry table in a two-port macro. A
 table word holds bank 0 in bits 31:0 and bank 1 in bits 63:32, each as
-``{coef[17:0], atiw[13:0]}``. Every lookup and LMS update is made on all
-four copies alike, so the copies stay equal; firmware reads one chosen copy.
-The active bank selects the half used by lookups.
+``{coef[17:0], atiw[13:0]}``. Lane ``i`` looks up copy ``i``. Every LMS
+update and every ``TABLE_WRITE`` is written to all four copies alike, so the
+copies stay equal. Firmware reads one chosen copy. The active bank selects
+the half used by lookups.
 
 6.2 Weights
 -----------
@@ -311,7 +320,7 @@ Updates in flight across a switch follow these rules.
 ``TABLE_WRITE`` writes one bank half of one entry in all four copies, in a
 cycle that LMS leaves free (at least one in two). It is refused with
 ``STATUS.error`` when its bank is the active bank and the coefficient LMS
-is enabled. ``TABLE_READ`` reads one bank half of one entry of the chosen
+is enabled in the compute domain (``STATUS.lms_en``). ``TABLE_READ`` reads one bank half of one entry of the chosen
 copy, in a cycle in which that lane makes no lookup. Under a pattern with a
 transition in that lane in every cycle it completes only after the burst.
 A write to the active bank with LMS off is served, and the cycle from which
@@ -435,7 +444,8 @@ Earlier words give nothing. ``ts_tready`` is low from the moment
 
 ``s_hresetn`` is the synchronous reset of the fabric domain. The slave
 does not respond while it is low, so the feedthrough then passes the
-response of the instance above. A transfer in the first cycle after its
+response of the instance above, which is in reset as well because
+``n_hresetn`` is the twin of ``s_hresetn``. A transfer in the first cycle after its
 release is served.
 
 9.3 State after a reset of one domain
@@ -459,8 +469,10 @@ count
 ATI sector total              0, not open                      kept; a publication crossing
                                                                at the reset is lost
 table contents                kept                             kept
-open command                  ends with ``STATUS.error``       dropped in the compute domain;
-                                                               a pending ``SWITCH`` is not
+open command                  ends with ``STATUS.error``       one not yet started in the
+                                                               compute domain is dropped, one
+                                                               started there may complete; a
+                                                               pending ``SWITCH`` is never
                                                                applied
 ``STATUS.ready``              low until the compute domain is  low until the compute end of the
                               out of reset                     command crossing is idle

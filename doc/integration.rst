@@ -1,0 +1,325 @@
+.. ===========================================================================
+.. integration.rst    Pangani-WPC notes for chip integration
+.. ===========================================================================
+
+==================================
+Pangani-WPC integration notes
+==================================
+
+1. The block in the SoC
+=======================
+
+``pangani_wpc`` is the write precompensation and ATI estimator of one
+actuator. It takes write data from the write PHY, readback errors from the
+read channel and two neighbor-track images from the buffer manager, and it
+returns a timing code for each transition to the write PHY 6 cycles after
+its word. Firmware reaches it over AHB-Lite on the fabric clock. The SoC
+places two instances abutted north-south, one per actuator. The ports,
+registers and commands are those of the interface specification, and these
+notes give the rules that the SoC, the buffer manager and the firmware must
+follow around it.
+
+2. Abutted pair
+===============
+
+2.1 Pins and feedthrough
+------------------------
+
+Each south AHB pin (``s_*``) repeats at the same x position as its north
+twin (``n_*``), so the north pins of the lower instance meet the south pins
+of the upper one without routing. The SoC connects only the south pins of
+the lower instance. The upper instance takes its clock, reset and requests
+through the lower one, and its response, merged into the response of the
+lower one, leaves at the south pins of the pair.
+
+The request ports, ``s_hclk`` and ``s_hresetn`` pass through the block
+buffered but without a register. The clock feedthrough and the request
+feedthroughs are matched chains (same cells, stage count, layer and length,
+in one column), so the request timing seen by the upper instance equals
+that of a single instance within 20 ps. The clock of the upper instance is
+therefore later than that of the lower one by the feedthrough delay, at
+most 200 ps. The SoC balances the pair with this in view. A fabric reset
+reaches both instances, because ``n_hresetn`` is the twin of
+``s_hresetn``.
+
+2.2 Address window
+------------------
+
+``s_hsel`` selects the pair, and ``s_haddr[12]`` selects the instance. An
+instance owns the transfers with ``s_haddr[12]`` equal to its ``id_strap``,
+which is a static input on the west edge. The SoC ties ``id_strap`` to 0 on
+one instance and to 1 on the other, which gives each instance a 4 KB window
+of the 8 KB pair. The strap is on the west edge because a south pin of the
+upper instance would face the north edge of the lower one.
+
+2.3 Ties at the top
+-------------------
+
+The north response inputs of the upper instance have no instance above
+them. The SoC ties them as listed in the table below, and leaves the north
+request outputs of the upper instance open.
+
+===============  ======
+Port             Tie
+===============  ======
+``n_hreadyout``  1
+``n_hresp``      0
+``n_hrdata``     0
+``n_irq``        0
+===============  ======
+
+3. Write PHY and read channel
+=============================
+
+The write PHY drives one word of four NRZ bit cells per cycle, with
+``wr_nrz[0]`` first in time. ``wr_valid`` marks a valid word, and
+``wr_sos`` marks the first word of a sector. A cycle with ``wr_valid`` low
+is a gap and gives nothing. The code of bit cell ``i`` leaves on lane ``i``
+of ``tc_code``, with ``tc_valid[i]``, exactly 6 cycles after its word.
+
+During a verify read the write PHY replays the words of the sector with
+``wr_valid`` high, and the read channel raises ``rb_valid`` in the same
+cycles. The four timing errors on ``rb_err`` belong to the ``wr_nrz`` word
+of the same cycle. The SoC aligns the read channel output to the replayed
+words before the block. A verify word gives no code and no ATI term.
+``rb_valid`` in a gap is ignored.
+
+The neighbor bits of each valid word, write or verify, are taken at the
+bit count of that word since the last ``TRACK_START``. A verify pass over
+sectors already written therefore starts with its own ``TRACK_START`` and
+its own images, streamed from the first verified bit, so that each replayed
+word sees the same neighbor bits as when it was written.
+
+4. Track-image stream
+=====================
+
+The buffer manager sends the images of tracks n-1 (``ts_tdest`` = 0) and
+n-2 (``ts_tdest`` = 1) on one 64-bit stream. Its rules are these.
+
+* The two images go one beat each in turn. One ``ts_tready`` serves both
+  rings, and a full ring holds it low, so an image sent in one run would
+  starve the other ring.
+* Each image starts with the word that holds its first needed bit, which
+  lies ``T/2`` bit cells ahead of the first written bit. Firmware writes the
+  position of that bit within the word to ``OFFSET``.
+* Each image ends with ``ts_tlast`` on its last beat.
+* The next image is sent only after its ``TRACK_START`` is done.
+* Each word arrives in time for the first write word that needs it, by the
+  rule of the interface specification, section 5.2. For the first write
+  word of a track these are the first one or two words of each image,
+  depending on the offset and ``T``.
+
+A ring holds 512 words, which is 8.2 us of track at the full rate. The
+buffer manager can run about 8.1 us ahead of the write, because
+``ts_tready`` falls while a ring has fewer than 4 free words.
+``ts_tready`` is low during a compute reset, even with ``cclk`` stopped,
+and until the first ``TRACK_START`` after it. No beat is therefore lost or
+taken into the wrong image at power-up.
+
+5. Clocks and resets
+====================
+
+``cclk`` runs at up to 1.0 GHz and is set per instance by zone. It may stop
+and restart at another frequency only while the block is idle. Here idle
+means that no valid word has been at the pins for at least 64 cycles of
+``cclk`` and that ``STATUS.busy`` is low. The 64 cycles cover the
+pipeline, the last LMS writes and an ATI publication crossing to the fabric
+domain. ``s_hclk`` runs at up to 400 MHz and is
+asynchronous to ``cclk``.
+
+``crst_n`` may be asserted at any time, also with ``cclk`` stopped. Its
+release is synchronized inside the block and needs ``cclk`` running.
+``s_hresetn`` is asserted and released on ``s_hclk`` edges, as AHB-Lite
+requires. The first word and the first transfer taken after each release
+are given in the interface specification, sections 9.1 and 9.2, and the
+state after each reset alone in section 9.3.
+
+6. Firmware sequences
+=====================
+
+Each command below is posted by a write to ``CMD`` and is done when
+``STATUS.busy`` falls. Firmware then checks ``STATUS.error``. A write
+refused with an AHB ERROR response changed nothing and is repeated later.
+The opcodes, the fields and the refusal rules are in the interface
+specification, section 8.
+
+6.1 Bring-up
+------------
+
+1. Start ``s_hclk`` and ``cclk`` and release ``s_hresetn`` and ``crst_n``.
+2. Wait for ``STATUS.ready``, and read ``ID`` to learn the tap count ``T``.
+3. Write ``IRQ_ENABLE`` and ``ATI_THRESHOLD``.
+4. Load both banks of the table, one ``TABLE_WRITE`` per entry and bank
+   with its value in ``CMD_DATA``. Bank 0 can be written although it is
+   active, because LMS is off after reset.
+5. Write the shadow weights ``W1``, ``W2``, ``V1`` and ``V2``.
+6. Write ``CTRL`` with the LMS enables and steps, and post ``CONFIG``.
+7. Start the first track (section 6.2). Because the active weights are 0
+   after a compute reset, the track start is followed by a ``SWITCH`` with
+   the commit flag.
+
+6.2 Track start
+---------------
+
+1. Wait until the previous track has been written, or has been aborted.
+2. Post ``ATI_FLUSH`` if the total of the last sector is wanted now.
+   Otherwise it is published at the first ``wr_sos`` word of the next
+   track.
+3. Write ``OFFSET`` with the bit positions of both images.
+4. Post ``TRACK_START``. Its discard flags are clear in normal operation.
+5. Let the buffer manager send the two images.
+6. Post a ``SWITCH`` if the bank or the weights change with this track
+   (sections 6.3 and 6.4).
+7. Let the write PHY start the track with a ``wr_sos`` word.
+
+The ``SWITCH`` comes after ``TRACK_START``, because it keeps
+``STATUS.busy`` high until it applies and no command is accepted until
+then.
+
+An aborted write needs no special step. ``TRACK_START`` drops the rest of
+an image that has not reached its ``ts_tlast``, and the retry starts on
+fresh words.
+
+6.3 Bank load and switch
+------------------------
+
+1. Read ``STATUS.bank``. The other bank is free.
+2. Load the free bank with ``TABLE_WRITE``. This is allowed with LMS on,
+   because LMS writes only the active bank.
+3. Post ``SWITCH`` with the bank flag and the new bank, and with the commit
+   flag if new weights go with it.
+4. Wait for ``STATUS.busy`` to fall. The switch applies at the next valid
+   ``wr_sos`` word, which sees the new bank, as does every later word.
+   Until then the block refuses other commands and writes to the command
+   registers and shadow weights.
+
+How early a ``SWITCH`` must be posted to apply at a given sector is stated
+in the interface specification, section 8.
+
+6.4 Weight commit
+-----------------
+
+1. Write the shadow weights while ``STATUS.busy`` is low.
+2. Post ``SWITCH`` with the commit flag and the bank flag clear.
+3. Wait for ``STATUS.busy`` to fall. All ``4T`` active weights take the
+   shadow values at the next valid ``wr_sos`` word.
+
+A commit replaces the weights that LMS has adapted. To keep them, read them
+first with ``WEIGHT_READ`` and write them into the shadow weights.
+
+6.5 ATI threshold and totals
+----------------------------
+
+Write ``ATI_THRESHOLD`` and set ``IRQ_ENABLE.ati_over``. A published total
+greater than the threshold sets ``IRQ_STATUS.ati_over`` and raises
+``s_irq``. The reset value 0xFFFFFFFF disables it, because a saturated
+total equals it. On the interrupt, read ``ATI_TOTAL`` and ``ATI_COUNT`` and
+clear the bit by writing 1 to it. ``ATI_COUNT`` steps once per
+publication and tells firmware how many totals were published since its
+last read. ``IRQ_STATUS.ati_lost`` marks a total lost to an ``ATI_FLUSH``
+posted next to a ``wr_sos`` word.
+
+6.6 Recovery after a reset
+--------------------------
+
+After a compute reset alone, shown by ``IRQ_STATUS.compute_reset``, the
+compute domain has bank 0, zero active weights, LMS off, empty rings and no
+track. The table and all fabric registers are kept.
+
+1. Wait for ``STATUS.ready``.
+2. Read ``STATUS`` bits 3 to 5 (bank, ``lms_en``, ``lms_w_en``).
+3. Post ``CONFIG`` to bring the kept ``CTRL`` into the compute domain.
+4. Post ``TRACK_START`` with the discard flag set for each ring whose image
+   the reset cut short. The buffer manager knows which images were cut.
+5. Post ``SWITCH`` with the commit flag, and with the bank flag if bank 1
+   was in use, so that weights and bank are restored at the first
+   ``wr_sos`` word.
+6. Clear ``IRQ_STATUS.compute_reset``.
+
+After a fabric reset alone the registers, shadow weights, ``IRQ_STATUS``
+and ``IRQ_ENABLE`` hold their reset values, while the compute domain goes
+on with its bank, weights and LMS settings. A command open at the reset was
+dropped, and a pending ``SWITCH`` was not applied.
+
+1. Wait for ``STATUS.ready``. It rises only once ``cclk`` runs.
+2. Read ``STATUS`` bits 3 to 5 to learn the bank and the LMS enables still
+   in force.
+3. Write ``CTRL`` and post ``CONFIG`` between sectors. Write ``OFFSET``,
+   ``ATI_THRESHOLD`` and ``IRQ_ENABLE`` again.
+4. Before any commit, write the shadow weights again, or read the active
+   ones back with ``WEIGHT_READ``.
+5. Post again the command that was open at the reset.
+6. Start the next track with ``TRACK_START`` as usual, with a discard flag
+   set only for an image that was cut short.
+
+7. Port budgets
+===============
+
+The budgets are taken at the block's registers against the mean clock
+arrival there. All ports are characterized with a ``BUFx4`` driver and a
+5 fF load. The table below lists the delays that the SoC may use, given as
+the earliest and latest arrival after the clock edge at the pin, and the
+pin-to-pin delays of the feedthrough in both directions.
+
+=============  =================================  ======  ====================  ===========================
+Group          Ports                              Clock   Budget                Note
+=============  =================================  ======  ====================  ===========================
+write data     ``wr_valid``, ``wr_sos``,          cclk    input 0 to 0.45 ns
+               ``wr_nrz``
+readback       ``rb_valid``, ``rb_err``           cclk    input 0 to 0.50 ns
+stream         ``ts_tdata``, ``ts_tvalid``,       cclk    input 0 to 0.55 ns    from the buffer manager
+               ``ts_tlast``, ``ts_tdest``                                       across the die
+stream ready   ``ts_tready``                      cclk    output 0 to 0.55 ns   registered, returns across
+                                                                                the die
+timing codes   ``tc_code``, ``tc_valid``          cclk    output 0 to 0.40 ns
+AHB request    ``s_hresetn``, ``s_hsel``,         s_hclk  input 0 to 1.1 ns     the block is timed from
+               ``s_haddr``, ``s_htrans``,                                       -0.02 to 1.12 ns for the
+               ``s_hwrite``, ``s_hsize``,                                       upper instance
+               ``s_hwdata``, ``s_hready``
+AHB response   ``s_hrdata``, ``s_hreadyout``,     s_hclk  output 0 to 1.0 ns    the response of the block
+               ``s_hresp``, ``s_irq``                                           itself is timed at 1.4 ns
+northward      ``s_*`` requests, ``s_hclk`` and           at most 200 ps        clock and requests matched
+               ``s_hresetn`` to ``n_*``                                         within 20 ps at SS and FF
+southward      ``n_hrdata``, ``n_hreadyout``,             at most 200 ps
+               ``n_hresp``, ``n_irq`` to
+               ``s_*``
+reset          ``crst_n``                         none                          asserted asynchronously
+strap          ``id_strap``                       none    static
+test           ``test_mode``, ``scan_en``,        both    shift mode, 10 ns
+               ``scan_in``, ``scan_out``
+=============  =================================  ======  ====================  ===========================
+
+Every ``n_`` output is driven by a ``BUFx4`` or stronger, which is the
+driver that the constraints of the upper instance assume. The insertion
+delay of both clock trees is at most 350 ps.
+
+8. Power pins and IR share
+==========================
+
+The power pins are the M9 straps of the block, VDD and VSS, at identical x
+positions in each instance, so the grids of the abutted pair line up. The
+SoC connects its mesh to them. The block holds static IR drop under 2% per
+rail, from its M9 pins, with 4 mW for each ring macro and 3 mW for each
+table macro (estimates) added to the power of the sustained workload. In a
+hierarchy the IR-drop limit is shared out between the levels, since their
+drops add. The SoC grid above the block must keep its own drop within the
+share that is left after these 2%.
+
+9. Scan
+=======
+
+Each instance has eight scan chains on its own west pins. None passes
+through the feedthrough. The table below gives the chains.
+
+======  ==========================================  ==========  =======================
+Chains  Ports                                       Clock       Flops
+======  ==========================================  ==========  =======================
+0 to 5  ``scan_in[5:0]``, ``scan_out[5:0]``         ``cclk``    at most 1,000 per chain
+6, 7    ``scan_in[7:6]``, ``scan_out[7:6]``         ``s_hclk``  at most 1,000 per chain
+======  ==========================================  ==========  =======================
+
+Shift runs at up to 100 MHz on both clocks with ``test_mode`` and
+``scan_en`` high. ``scan_en`` opens all clock gates. ``test_mode`` lets
+``crst_n`` and ``s_hresetn`` reset the block directly, past the reset
+synchronizers, and holds the memory enables low. In functional use
+``test_mode``, ``scan_en`` and ``scan_in`` are tied low.
