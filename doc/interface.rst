@@ -13,7 +13,7 @@ This document gives everything that is seen at the ports of
 ``pangani_wpc``: the ports, the pipeline timing, the formats, the register
 map, the posted commands, and the outcome of every collision between
 requests. A testbench and a reference model can be written from it alone.
-``T`` is the tap count, a parameter of the design (default 16, legal 12 to
+``T`` is the tap count, a parameter of the design (default 20, legal 12 to
 20, even). The cycle in which a word is at the pins is called cycle 0 of
 that word. Edge ``n`` is the ``n``-th rising ``cclk`` edge after cycle 0
 begins, so the port registers take the word at edge 1.

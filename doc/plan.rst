@@ -80,8 +80,11 @@ interface specification, section 3.1.
 The table index has 7 bits, four down-track bits around the cell and three
 bits of track n-1 around it. The linear term sums ``T`` signed weights
 against the bits of track n-1 and ``T`` against those of track n-2, each bit
-taken as +1 or -1. ``T`` is the tap count, planned at 16 and legal from 12
-to 20 (even). Throughput does not depend on it, and area does. The
+taken as +1 or -1. ``T`` is the tap count, legal from 12 to 20 (even).
+Throughput does not depend on it, and area does. It was planned at 16 and
+is set to 20, the tap count whose first synthesis comes nearest 50,000
+cells (42,401 cells at 16, 44,765 at 18 and 48,651 at 20; the record of
+these runs is in runs/). The
 neighbor bits come from the track rings after a bit-granular alignment that
 firmware sets per track (the interface specification, section 3.2).
 
@@ -367,7 +370,7 @@ scale.
 * Lanes. East of the tables, each lane stripe holds the sums, rounding and
   code register of its lane and ends at its east pins.
 * Middle band. The active weights, LMS and ATI sit in the band between
-  lanes 1 and 2, so that the broadcast of the 768 weight bits (at T = 16)
+  lanes 1 and 2, so that the broadcast of the 960 weight bits (at T = 20)
   reaches all four lanes within half the core height.
 * AHB and feedthrough. The AHB pins sit in the east half of the south and
   north edges. The slave and register file sit near the south pins. The

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pangani_wpc #(
-  parameter int T = 16
+  parameter int T = 20
 ) (
   // compute clock, reset and strap
   input  logic        cclk,

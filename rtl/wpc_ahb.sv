@@ -3,7 +3,7 @@
 // ============================================================================
 
 module wpc_ahb #(
-  parameter int T = 16
+  parameter int T = 20
 ) (
   // fabric clock and resets
   input  logic                hclk,

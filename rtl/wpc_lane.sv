@@ -3,7 +3,7 @@
 // ============================================================================
 
 module wpc_lane #(
-  parameter int T    = 16,
+  parameter int T    = 20,
   parameter int LANE = 0
 ) (
   input  logic              clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module wpc_lms #(
-  parameter int T = 16
+  parameter int T = 20
 ) (
   input  logic          clk,
   input  logic          rst_n,
