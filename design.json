@@ -32,7 +32,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=verify_once", "+test=lms", "+test=ati",
+                 "+test=abort", "+test=stream", "+test=saturate", "+test=compute_reset",
+                 "+test=fabric_reset", "+test=window", "+test=registers", "+test=collide"]
   },
   "spec": "doc/plan.rst",
   "model": "model/wpc_ref_model.sv",

@@ -336,12 +336,35 @@ module wpc_ahb #(
   // is posted. A stopped cclk leaves cmd_armed and cmd_ack at stale values,
   // and a command posted against them would never be taken or would complete
   // at once.
+  // The disarmed state counts from the start of the reset, not from its end:
+  // a fast cclk can arm again before crst_seen_n is released here.
+  // link_settle[2] marks samples taken wholly after the reset began.
+  logic       crst_seen_last;
+  logic       crst_start;
+  logic [2:0] link_settle;
+
+  assign crst_start = crst_seen_last & !crst_seen_n;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      crst_seen_last <= 1'b0;
+      link_settle    <= 3'b000;
+    end else begin
+      crst_seen_last <= crst_seen_n;
+      if (crst_start) begin
+        link_settle <= 3'b000;
+      end else begin
+        link_settle <= {link_settle[1:0], 1'b1};
+      end
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       link_ok <= 1'b0;
-    end else if (!crst_seen_n) begin
+    end else if (crst_start) begin
       link_ok <= 1'b0;
-    end else if (settle[0] & !armed_sync) begin
+    end else if (link_settle[2] & !armed_sync) begin
       link_ok <= 1'b1;
     end
   end
