@@ -329,15 +329,20 @@ core of about 217 x 108 um, 2:1             23,436
 ==========================================  ================
 
 Utilization is measured on the final routed database as cells, taps and
-macros over the core area, without fill. The first placed run confirms the
-outline, and it is fixed at RTL freeze.
+macros over the core area, without fill. The first placed runs set the
+outline. At 217 x 108 um the placed design filled only 42% of the core,
+and a trial at 198.7 x 99.4 um filled 54.3% at placement, which leaves no
+room for the clock trees and repair. The outline is therefore a die of
+211.68 x 108.00 um with a core of 207.36 x 103.68 um (21,499 um2, 2.0:1),
+on which the placed design fills 49.7% with the growth still to come. It
+is fixed at RTL freeze.
 
 8.2 Placement
 -------------
 
-Data flows from west to east. The core height of 108 um is split into four
-lane stripes of about 21 um and a middle band of about 22 um between lanes
-1 and 2, with lane 0 at the south. The sketch below shows the plan, not to
+Data flows from west to east. The core height of 103.68 um is split into
+four lane stripes of 20.42 um and a middle band of 22 um between lanes 1
+and 2, with lane 0 at the south. The sketch below shows the plan, not to
 scale.
 
 ::
@@ -570,7 +575,7 @@ Target                               Specification       Plan
 latency, write data to timing code   at most 7 cycles    6 cycles
 sustained throughput                 4.0 Gb/s            4.0 Gb/s
 utilization                          54%                 54%
-core outline                         about 2:1           217 x 108 um
+core outline                         about 2:1           207.36 x 103.68 um
 clock insertion delay                at most 350 ps      planned tree
 feedthrough delay                    at most 200 ps      one column
 static IR drop per rail              at most 2%          M8 and M9 mesh

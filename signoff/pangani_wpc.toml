@@ -24,6 +24,57 @@ name = "shift"
 sdc  = ["constraints/pangani_wpc_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's: strap, stream ready, test, and
+# the functional budgets again in shift mode
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["id_strap"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 1.1]
+
+[[timing.port]]
+name      = ["ts_tready"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name     = ["test_mode", "scan_en", "scan_in"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = ["wr_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name     = ["rb_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name     = ["ts_tdata", "ts_tvalid", "ts_tlast", "ts_tdest"]
+modes    = ["shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = ["tc_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = ["s_h*", "s_irq"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.0]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,129 @@
+# ============================================================================
+# Makefile    Synthesis, floorplan and placement of pangani_wpc
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS      ?= 4
+
+include flow/config.mk
+
+BUILD   := build/$(DESIGN_NAME)
+LOGS    := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+STAMPS  := $(BUILD)/stamps
+ORFS    := $(BUILD)/orfs
+
+export FLOW_HOME REPORTS
+
+OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+SDC      := $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan place images ci ci-place check-floorplan check-floorplan-bad clean FORCE
+all: place
+
+$(LOGS) $(REPORTS) $(STAMPS):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and never on a new date.
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE | $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+# An OpenROAD stage: name, script, input database and further inputs.
+define stage
+$(call stamp,$(1),$(2) $(3) flow/common.tcl flow/settings.tcl flow/config.mk $(4))
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).sha | $(LOGS) $(REPORTS)
+	rm -f $$@
+	INPUT=$(3) OUTPUT=$$@ $(OPENROAD) $(2) 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS) \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_RESULTS := $(ORFS)/results/asap7/$(DESIGN_NICKNAME)/base
+
+$(eval $(call stamp,1_synth,design.json $(VERILOG_FILES) flow/config.mk))
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha | $(LOGS) $(REPORTS)
+	rm -rf $(ORFS) $@
+	$(ORFS_MAKE) synth 2>&1 | tee $(LOGS)/1_synth.log
+	cp $(ORFS)/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt $(REPORTS)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+synth: $(BUILD)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(BUILD)/1_synth.v,$(SDC)))
+$(eval $(call stage,2_2_macros,flow/macro_place.tcl,$(BUILD)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_pins,flow/pins.tcl,$(BUILD)/2_2_macros.odb))
+$(eval $(call stage,2_4_taps,flow/taps.tcl,$(BUILD)/2_3_pins.odb))
+$(eval $(call stage,2_5_grid,flow/power_grid.tcl,$(BUILD)/2_4_taps.odb))
+$(eval $(call stage,2_floorplan,flow/scan_swap.tcl,$(BUILD)/2_5_grid.odb))
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(eval $(call stage,3_1_global,flow/global_place.tcl,$(BUILD)/2_floorplan.odb,$(SDC)))
+$(eval $(call stage,3_2_scan,flow/scan_stitch.tcl,$(BUILD)/3_1_global.odb,$(SDC)))
+$(eval $(call stage,3_place,flow/detail_place.tcl,$(BUILD)/3_2_scan.odb,$(SDC)))
+
+place: $(BUILD)/3_place.odb
+
+# Clock tree, routing and the hand-off views follow placement.
+-include flow/backend.mk
+
+# The GUI draws offscreen, so no display is needed.
+images: $(BUILD)/3_place.odb
+	INPUT=$< IMAGES=runs/$(DESIGN_NAME) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui flow/images.tcl 2>&1 | tee $(LOGS)/images.log
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# CI runs the flow through placement and holds the result to the
+# floorplan and scan targets. Keep-outs are judged on legal placement.
+ci-place: check-floorplan check-floorplan-bad
+
+# The bench, its mutants and coverage need only the sources. The early run
+# holds the placed database's constraints and taps to the limits.
+ci: ci-place
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage \
+	  -j $(THREADS) --out build/signoff/ci-function
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/3_place.odb \
+	  -j $(THREADS) --out build/signoff/ci-early
+
+check-floorplan: $(BUILD)/3_place.odb flow/settings.tcl
+	INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The check must fail on a database with a table turned to R180, a pin
+# moved to the wrong edge and a cell placed in a ring's keep-out.
+check-floorplan-bad: $(BUILD)/3_place.odb
+	INPUT=$< OUTPUT=$(BUILD)/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl
+	! INPUT=$(BUILD)/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
