@@ -6,10 +6,13 @@ include = "signoff/pangani_wpc.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/pangani_wpc/1_synth.v"
-odb   = "build/pangani_wpc/6_final.odb"
-gds   = "build/pangani_wpc/6_final.gds"
+odb   = "build/pangani_wpc/$final.odb"
+gds   = "build/pangani_wpc/$final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -85,6 +88,49 @@ model = ["macros/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["crst_n"]
+to     = ["u_crst_sync_c.stage1", "u_crst_sync_c.stage2", "u_crst_sync_h.stage1", "u_crst_sync_h.stage2"]
+reason = "the compute reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["s_hresetn"]
+to     = ["u_hrst_sync_c.stage1", "u_hrst_sync_c.stage2"]
+reason = "the fabric reset is synchronous to hclk and reaches the compute domain through a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.cmd_req", "u_ahb.pub_ack", "u_command.cmd_ack", "u_command.cmd_armed", "u_core.u_ati.pub_req", "u_core.u_ati.pub_lost"]
+reason = "request, acknowledge and armed levels of the two 4-phase handshakes, and the toggle of a lost publication"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_command.cfg_lms_en", "u_command.cfg_lms_w_en", "u_input.bank_active", "u_track.u_fetch.underrun1", "u_track.u_fetch.underrun2"]
+reason = "single-bit status levels of the compute domain read in STATUS; each bit stands alone"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.g_shadow[*].weight", "u_ahb.cmd_data", "u_ahb.cmd_word", "u_ahb.offset_word", "u_ahb.ctrl_word"]
+reason = "held in the fabric domain while a command is open and taken in the compute domain under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_command.cmd_error", "u_command.cmd_result"]
+reason = "held in the compute domain while the acknowledge is high and taken in the fabric domain under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ati.pub_total"]
+reason = "held in the compute domain while the publication request is high and taken in the fabric domain under the synchronized request"
 
 # ----------------------------------------------------------------------------
 # Scan, added after synthesis
