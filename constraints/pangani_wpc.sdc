@@ -114,8 +114,13 @@ set feedthrough 200
 set_max_delay $feedthrough -from [get_ports s_hclk] -to [get_ports n_hclk]
 
 # Requests pass north without a register. set_max_delay counts the south
-# port's input delay, so the bound adds it to the feedthrough.
-set_max_delay [expr {$ahb_request_max + $feedthrough}] -from $south_requests -to $north_requests
+# port's input delay, which after the tree starts at the mean clock
+# arrival, so the bound adds both to the feedthrough. The flow loads two
+# corners and names the slow one; sign-off loads one corner at a time.
+if {[catch {mean_clock_arrival hclk} hclk_arrival]} {
+  set hclk_arrival [mean_clock_arrival hclk slow]
+}
+set_max_delay [expr {$hclk_arrival + $ahb_request_max + $feedthrough}] -from $south_requests -to $north_requests
 
 # The upper instance's response passes through the merge multiplexer alone,
 # and the north inputs carry no input delay. set_max_delay counts the south
