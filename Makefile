@@ -92,6 +92,7 @@ place: $(BUILD)/3_place.odb
 
 # Clock tree, routing and the hand-off views follow placement.
 -include flow/backend.mk
+-include flow/checks.mk
 
 # The GUI draws offscreen, so no display is needed.
 images: $(BUILD)/3_place.odb
@@ -122,6 +123,19 @@ check-floorplan: $(BUILD)/3_place.odb flow/settings.tcl
 check-floorplan-bad: $(BUILD)/3_place.odb
 	INPUT=$< OUTPUT=$(BUILD)/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl
 	! INPUT=$(BUILD)/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off run, then the project's own scripts for the targets
+# that the command does not measure. Both run even when the first fails.
+signoff: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN_NAME)_SS.lib
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k check-own || status=1; \
+	scripts/reset_xcheck.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -241,7 +241,9 @@ module wpc_ahb #(
   assign write_cmd_data   = write_pending & (addr_q == ADDR_CMD_DATA);
   assign write_irq_status = write_pending & (addr_q == ADDR_IRQ_STATUS);
   assign write_irq_enable = write_pending & (addr_q == ADDR_IRQ_ENABLE);
-  assign write_weight     = write_pending & (addr_q[9:5] >= 5'd2) & (addr_q[9:5] <= 5'd5);
+  // The shadow weights have no reset, so a write cut short by a fabric
+  // reset must not land in them.
+  assign write_weight     = write_pending & hresetn & (addr_q[9:5] >= 5'd2) & (addr_q[9:5] <= 5'd5);
 
   logic [31:0] threshold;
   logic [3:0]  irq_enable;
@@ -306,17 +308,16 @@ module wpc_ahb #(
 
     wpc_clock_gate u_gate (
       .clk     (hclk),
-      .en      (weight_en | !hresetn),
+      .en      (weight_en),
       .scan_en (scan_en),
       .gclk    (weight_clk)
     );
 
+    // Held data with no reset. A SWITCH already applied at edge 2 of its
+    // wr_sos word loads these at edge 3, and a fabric reset in between must
+    // not change them under the load.
     always_ff @(posedge weight_clk) begin
-      if (!hresetn) begin
-        weight <= '0;
-      end else begin
-        weight <= s_hwdata[11:0];
-      end
+      weight <= s_hwdata[11:0];
     end
 
     assign shadow_weights[k*12 +: 12] = weight;

@@ -375,7 +375,7 @@ module wpc_command #(
   // --------------------------------------------------------------------------
 
   // The pending switch is masked in the cycle after it applies, and at once
-  // by a fabric reset, which may be clearing the shadow weights.
+  // by a fabric reset, which cancels a switch that has not reached edge 2.
   assign sw_pending = sw_pending_q & hrst_seen_n & !sw_applied;
   assign sw_commit  = field_index[0];
   assign sw_bank_en = field_index[1];

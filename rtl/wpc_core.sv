@@ -135,17 +135,11 @@ module wpc_core #(
   // Active weights
   // --------------------------------------------------------------------------
 
-  // A fabric reset may be clearing the shadow weights, so it blocks a load
-  // in flight. hrst_seen_n falls asynchronously with s_hresetn.
-  logic commit_load;
-
-  assign commit_load = s2_commit & hrst_seen_n;
-
   wpc_weights #(.T(T)) u_weights (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .s2_commit       (commit_load),
+    .s2_commit       (s2_commit),
     .shadow_weights  (shadow_weights),
     .update_enable   (update_enable),
     .update_step     (update_step),

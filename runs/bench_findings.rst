@@ -48,3 +48,19 @@ gated. A fabric reset that begins before edge 2 cancels the ``SWITCH`` and
 one that begins after it leaves the ``SWITCH`` applied in full. The
 interface specification states both cases, and the ``fabric_reset`` run
 checks both.
+
+3. A shadow weight write cut short by a fabric reset landed
+===========================================================
+
+With the shadow weights kept across a fabric reset, a probe asserted
+``s_hresetn`` inside the data phase of a write to ``W1[0]``. Every other
+fabric register reset at the next ``hclk`` edge, but the weight took the
+write data of the transfer that the reset had cut short::
+
+    W1[0] before ffffffd8, after 00000555 (the data phase wrote 555)
+
+The write enable of the shadow weights is now qualified by ``s_hresetn``.
+The ``registers`` run repeats the probe and fails on the previous RTL::
+
+    ERROR at 19142.167 ns: W1[0] took a write cut short by a fabric reset: 00000027, expected ffffffd8
+    BENCH FAIL (1 errors)

@@ -504,6 +504,9 @@ module pangani_wpc_tb;
   int          switch_seen_cycle         = -1;
   int          stimulus_seen             = 0;
 
+  // The shadow weights have no reset, so each one is unknown until written.
+  bit shadow_written [4][MAX_TAPS] = '{default: '{default: 0}};
+
   function automatic realtime event_window();
     return 40.0 * cclk_period + 80.0;
   endfunction
@@ -528,12 +531,6 @@ module pangani_wpc_tb;
     fab_irq        = 0;
     for (int i = 0; i < 4; i++) irq_unsure_until[i] = 0;
     irq_lag_until  = $realtime + 3 * HCLK_PERIOD;
-    for (int t = 0; t < MAX_TAPS; t++) begin
-      shadow_w1[t] = 0;
-      shadow_w2[t] = 0;
-      shadow_v1[t] = 0;
-      shadow_v2[t] = 0;
-    end
     fab_ati_total      = 0;
     fab_ati_count      = 0;
     fab_ati_known      = 1;
@@ -552,6 +549,13 @@ module pangani_wpc_tb;
       2:       return shadow_v1[t];
       default: return shadow_v2[t];
     endcase
+  endfunction
+
+  function automatic bit shadow_all_written();
+    for (int group = 0; group < 4; group++) begin
+      for (int t = 0; t < taps; t++) if (!shadow_written[group][t]) return 0;
+    end
+    return 1;
   endfunction
 
   function automatic void publication_seen(publication_t item);
@@ -1057,7 +1061,13 @@ module pangani_wpc_tb;
     value = 0;
     group = weight_group(offset);
     if (group >= 0) begin
-      value = 32'(shadow_value(group, ((offset - REG_W1) % 128) / 4));
+      int t;
+      t     = ((offset - REG_W1) % 128) / 4;
+      value = 32'(shadow_value(group, t));
+      if (!shadow_written[group][t]) begin
+        fail($sformatf("stimulus: shadow weight at offset 0x%03h read before it was written", offset));
+        mask = 0;
+      end
       return;
     end
     case (offset)
@@ -1109,6 +1119,7 @@ module pangani_wpc_tb;
         2:       shadow_v1[t] = value;
         default: shadow_v2[t] = value;
       endcase
+      shadow_written[group][t] = 1;
       return;
     end
     case (offset)
@@ -1133,6 +1144,7 @@ module pangani_wpc_tb;
         fab_error = 0;
         cmd_count++;
         if (data[3:0] == OP_SWITCH) begin
+          if (data[16] && !shadow_all_written()) fail("stimulus: SWITCH commits shadow weights that were never written");
           model.post_switch(data[16], data[17], data[4], shadow_w1, shadow_w2, shadow_v1, shadow_v2);
         end
         if (data[3:0] == OP_TRACK_START) track_cmd_pending = 1;
@@ -1345,7 +1357,7 @@ module pangani_wpc_tb;
       end
       OP_TABLE_WRITE: begin
         if (word[4] == model.bank && model.lms_en) fab_error = 1;
-        else model.table_write(word[4], int'(word[14:8]), fab_cmd_data);
+        else if (test_mode !== 1'b1) model.table_write(word[4], int'(word[14:8]), fab_cmd_data);
       end
       OP_TABLE_READ: fab_cmd_result = model.table_read(word[4], int'(word[14:8]));
       OP_WEIGHT_READ: fab_cmd_result = 32'(model.weight_value(int'(word[22:16])));
@@ -1521,6 +1533,27 @@ module pangani_wpc_tb;
     end
   endtask
 
+  // Every shadow weight gets its own value, written group by group in the
+  // order given. A write that also lands on a weight of another group then
+  // shows, unless that group is written last.
+  task automatic load_distinct_shadow(bit backward);
+    int values [4 * MAX_TAPS];
+    for (int i = 0; i < 4 * taps; i++) values[i] = i - 2 * taps;
+    for (int i = 4 * taps - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j         = $urandom_range(i);
+      swap      = values[i];
+      values[i] = values[j];
+      values[j] = swap;
+    end
+    for (int step = 0; step < 4; step++) begin
+      int group;
+      group = backward ? 3 - step : step;
+      for (int t = 0; t < taps; t++) reg_write(REG_W1 + 128 * group + 4 * t, {20'($urandom), 12'(values[group * taps + t])});
+    end
+  endtask
+
   task automatic configure_lms(bit coef_enable, bit weight_enable, int step, int weight_step);
     reg_write(REG_CTRL, 32'(coef_enable) | (32'(weight_enable) << 1) | (32'(step) << 8) | (32'(weight_step) << 12));
     run_cmd(OP_CONFIG);
@@ -1607,13 +1640,31 @@ module pangani_wpc_tb;
     cclk_run = 0;
   endtask
 
-  task automatic fabric_reset_begin();
-    @(posedge s_hclk);
-    #0.1;
+  function automatic void fabric_reset_assert();
     s_hresetn = 0;
     if (cmd_open && cmd_word[3:0] == OP_SWITCH) model.cancel_switch();
     if (cmd_open && cmd_word[3:0] == OP_TRACK_START) track_cmd_pending = 0;
     fabric_reset_values();
+  endfunction
+
+  task automatic fabric_reset_begin();
+    @(posedge s_hclk);
+    #0.1;
+    fabric_reset_assert();
+  endtask
+
+  // The fabric reset falls a quarter cycle after the given edge of the
+  // sector's start word, between hclk edges on purpose. The model takes the
+  // word 0.7 cycle after edge 1, so it sees a reset after edge 1 before the
+  // switch and a reset after edge 2 once the switch has applied.
+  task automatic fabric_reset_in_start_word(int words, int after_edge);
+    @(negedge cclk);
+    #(0.1 * cclk_period);
+    push_sector(words, DATA_RANDOM, 0, 0);
+    @(negedge cclk);
+    repeat (after_edge) @(posedge cclk);
+    #(0.25 * cclk_period);
+    fabric_reset_assert();
   endtask
 
   // The caller's next transfer is presented in the first cycle after the
@@ -2211,9 +2262,11 @@ module pangani_wpc_tb;
   task automatic test_fabric_reset();
     logic [31:0] data;
     bit          resp;
+    int          switch_before;
     bring_up();
     reg_write(REG_IRQ_ENABLE, 32'h3);
     load_table(0, LOAD_MODERATE);
+    load_table(1, LOAD_MODERATE);
     load_shadow(LOAD_SMALL);
     configure_lms(1, 1, 4, 10);
     new_track(6000);
@@ -2243,6 +2296,47 @@ module pangani_wpc_tb;
     push_sector(600, DATA_RANDOM, 0, 0, 3, 30);
     wait_words();
 
+    // Fabric reset between edges 1 and 2 of the start word that a bank
+    // switch and a commit wait for, so neither applies. The total is closed
+    // first, because a publication crossing at the reset would be lost.
+    run_cmd(OP_ATI_FLUSH);
+    settle_publications();
+    load_shadow(LOAD_MODERATE);
+    post_switch(1, 1, 1);
+    cycles(50);
+    hcycles(4);
+    switch_before = model.switch_cycle;
+    fabric_reset_in_start_word(400, 1);
+    if (model.switch_cycle != switch_before) fail("stimulus: the switch applied before the fabric reset at edge 1");
+    hcycles(3);
+    fabric_reset_end();
+    wait_ready();
+    reg_check(REG_STATUS);
+    check_weight_registers();
+    wait_words();
+    reg_check(REG_STATUS);
+    check_active_weights();
+
+    // The same between edges 2 and 3, where the bank has switched and the
+    // commit loads at edge 3 from the shadow weights that the reset keeps.
+    run_cmd(OP_ATI_FLUSH);
+    settle_publications();
+    load_shadow(LOAD_MODERATE);
+    post_switch(1, 1, 1);
+    cycles(50);
+    hcycles(4);
+    switch_before = model.switch_cycle;
+    fabric_reset_in_start_word(400, 2);
+    if (model.switch_cycle == switch_before) fail("stimulus: the switch did not apply before the fabric reset at edge 2");
+    hcycles(3);
+    fabric_reset_end();
+    wait_ready();
+    reg_check(REG_STATUS);
+    check_weight_registers();
+    wait_words();
+    reg_check(REG_STATUS);
+    check_active_weights();
+
     // reset with the clock stopped, no command completing until it runs
     make_command_count_odd();
     stop_cclk();
@@ -2271,6 +2365,20 @@ module pangani_wpc_tb;
     wait_words();
     check_touched_entries();
     check_active_weights();
+
+    // With a slow cclk the acknowledge of a command falls long after busy,
+    // so each CMD write below lands while it is still high.
+    cycles(64);
+    stop_cclk();
+    start_cclk(8.0 * HCLK_PERIOD);
+    for (int i = 0; i < 6; i++) begin
+      post_cmd(OP_WEIGHT_READ | (32'($urandom_range(4 * taps - 1)) << 16));
+      wait_cmd();
+      reg_check(REG_CMD_RESULT);
+    end
+    run_cmd(32'h0000_000F);
+    run_cmd(OP_ATI_FLUSH);
+    reg_check(REG_STATUS);
     final_checks();
   endtask
 
@@ -2347,6 +2455,11 @@ module pangani_wpc_tb;
       note($sformatf("strap %0d", strap));
       foreign_percent = 60;
       check_fabric_registers();
+
+      // The shadow weights are written once, before any read. The second
+      // pass reads them back after both resets of its bring-up.
+      if (strap == 0) load_distinct_shadow(0);
+      else check_weight_registers();
       register_traffic(40);
       size_errors();
       unmapped_offsets();
@@ -2413,7 +2526,6 @@ module pangani_wpc_tb;
     // reset values
     reg_check(REG_ID);
     check_fabric_registers();
-    check_weight_registers();
     unmapped_offsets();
 
     // read and write
@@ -2428,6 +2540,8 @@ module pangani_wpc_tb;
       reg_write(REG_W1 + 4 * t, 32'h0000_0800);
       reg_write(REG_V2 + 4 * t, 32'hFFFF_F7FF);
     end
+    check_weight_registers();
+    load_distinct_shadow(0);
     check_weight_registers();
     reg_write(REG_ID, $urandom);
     reg_write(REG_CMD_RESULT, $urandom);
@@ -2471,16 +2585,25 @@ module pangani_wpc_tb;
     configure_lms(0, 0, 0, 0);
     table_write(0, 5, $urandom);
     table_check(0, 5, 1);
+
+    // table writes in test mode reach no copy
+    for (int bank = 0; bank < 2; bank++) begin
+      test_mode = 1;
+      table_write(bank[0], 127, $urandom);
+      test_mode = 0;
+      for (int copy = 0; copy < 4; copy++) table_check(bank[0], 127, copy);
+    end
     load_table(0, LOAD_MODERATE);
 
     // busy refusals while a SWITCH waits for its sector
     new_track(1500);
-    load_shadow(LOAD_SMALL);
+    load_distinct_shadow(1);
     busy_refusals();
     cycles(50);
     push_sector(300, DATA_RANDOM, 0, 0);
     wait_cmd();
     wait_words();
+    check_active_weights();
 
     // WEIGHT_READ of weights that LMS adapted
     configure_lms(0, 1, 0, 6);
@@ -2488,6 +2611,35 @@ module pangani_wpc_tb;
     wait_words();
     check_active_weights();
     reg_check(REG_STATUS);
+
+    // a shadow weight write whose data phase a fabric reset cuts short
+    begin
+      logic [31:0] weight_before;
+      logic [31:0] weight_after;
+      reg_read(REG_W1, weight_before);
+      @(negedge s_hclk);
+      master_busy = 1;
+      s_hsel = 1;
+      s_haddr = {id_strap, 12'(REG_W1)};
+      s_htrans = 2'b10;
+      s_hwrite = 1;
+      s_hsize = 3'd2;
+      @(negedge s_hclk);
+      s_htrans = 2'b00;
+      s_hwdata = ~weight_before;
+      #0.3;
+      s_hresetn = 0;
+      fabric_reset_values();
+      @(negedge s_hclk);
+      master_busy = 0;
+      hcycles(2);
+      fabric_reset_end();
+      wait_ready();
+      reg_read(REG_W1, weight_after);
+      if (weight_after !== weight_before) begin
+        fail($sformatf("W1[0] took a write cut short by a fabric reset: %h, expected %h", weight_after, weight_before));
+      end
+    end
     final_checks();
   endtask
 
