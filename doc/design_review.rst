@@ -12,7 +12,7 @@ Pangani-WPC design review
 The plan of Pangani-WPC was reviewed against the requirements before design
 work began. Cases were worked through it step by step, and only faults that
 could be shown with a failing case were kept. Findings R1 to R15 come from
-that review and R16 to R20 from a second reading of the plan. C1 to C3 are
+that review and R16 to R20 from a second reading of the plan. C1 to C4 are
 changes made to the plan since, each with the case that led to it. The
 interface specification carries the fixes that are seen at the ports.
 
@@ -23,7 +23,7 @@ run of the testbench.
 ====  ============================================  ========  ============================================  ==================================
 No.   Failing case                                  Severity  Fix, or reason for none                       Covered by
 ====  ============================================  ========  ============================================  ==================================
-R1    A sector is written and then verified by      serious   A verify word (``rb_valid`` high) is looked   ``test=write_verify``,
+R1    A sector is written and then verified by      serious   A verify word (``rb_valid`` high) is looked   ``test=verify_once``,
       replaying its words. Each transition gave a             up for LMS and gives no code and no ATI       ``test=ati``
       code and an ATI term, so ``tc_valid`` pulsed            term.
       during the read and the total of the sector
@@ -36,7 +36,7 @@ R2    An LMS update from the last verify word on    serious   An update carries 
       weight commit was overwritten the same way.
 R3    With 180 ps of clock feedthrough and 60 ps    serious   Clock and request feedthroughs are matched    pair timing script
       of request feedthrough in the lower                     chains within 20 ps at SS and FF. Requests    (``scripts/pair_timing.tcl``),
-      instance, the upper one sees -120 ps of                 are timed from -0.02 to 1.12 ns and the       ``test=strap``
+      instance, the upper one sees -120 ps of                 are timed from -0.02 to 1.12 ns and the       ``test=window``
       input delay against the 0 ps it was closed              response of the block at 1.4 ns. Every
       at, and 1.22 ns against 1.1 ns with the two             ``n_`` output has a ``BUFx4`` or stronger
       swapped. Its response reaches the SoC at                driver.
@@ -45,7 +45,7 @@ R4    Counting only the cells that have codes       serious   Every bit cell of 
       gives about 2.0 Gb/s on random data, and the            its ``tc_valid``, and its code where valid,
       throughput figure could never reach 4.0                 match the model, over a window of whole
       Gb/s.                                                   cycles without a gap.
-R5    A write aborted 2 us into a track leaves      serious   ``ts_tlast`` ends each image,                 ``test=abort_retry``
+R5    A write aborted 2 us into a track leaves      serious   ``ts_tlast`` ends each image,                 ``test=abort``
       about 6 us of old image in each ring. The               ``TRACK_START`` drops the rest of an
       retry applies its offset to a stale word and            unfinished image, and a compute reset
       all its codes are wrong while the outputs               empties both rings.
@@ -72,7 +72,7 @@ R9    Four lane stripes of 26 um filled the core    minor     Lane stripes of ab
       height and left no room for the middle band.            band of about 22 um.                          run
 R10   An ``ICGx1`` clock gate costs 80 to 100 ps    minor     LVT gates of drive 2 or more, each driving    insertion-delay script
       of the 350 ps insertion budget at SS.                   at most about 16 flops or a tree buffer.      (``scripts/insertion_delay.tcl``)
-R11   A ``TABLE_READ`` starves while the chosen     minor     No change. The read waits for a cycle         ``test=registers``
+R11   A ``TABLE_READ`` starves while the chosen     minor     No change. The read waits for a cycle         ``test=collide``
       lane has a transition in every cycle.                   without a lookup and may complete only after
                                                               the burst, as the interface specification
                                                               states.
@@ -82,7 +82,7 @@ R13   One ``ts_tready`` serves both rings, so a     minor     The buffer manager
       full ring starves the other. The stream                 beat each in turn, as the integration notes
       keeps 14 of 16 cycles, not the 15 that the              state. The figure is corrected.
       plan gave.
-R14   An ``ATI_THRESHOLD`` of 2^32-1 never fires.   minor     No change. The interrupt needs a total        ``test=saturation``
+R14   An ``ATI_THRESHOLD`` of 2^32-1 never fires.   minor     No change. The interrupt needs a total        ``test=saturate``
                                                               greater than the threshold, so the largest
                                                               threshold disables it, as the interface
                                                               specification states.
@@ -95,7 +95,7 @@ R17   A fabric reset while ``cclk`` is stopped      serious   4-phase handshakes
       left a stale acknowledge, and the next                  each end, shown to firmware as
       command was reported done before it ran.                ``STATUS.ready``.
 R18   After a compute reset in mid-image the rest   serious   ``TRACK_START`` has a discard flag for each   ``test=compute_reset``,
-      of the old image was taken as the new one.              ring.                                         ``test=abort_retry``
+      of the old image was taken as the new one.              ring.                                         ``test=abort``
 R19   A command posted during or just after a       serious   A ``CMD`` write gets an AHB ERROR response    ``test=compute_reset``
       compute reset was accepted and lost.                    while ``STATUS.ready`` is low.
 R20   The active bank, weights and LMS settings     serious   The state table of the interface              ``test=compute_reset``,
@@ -114,4 +114,9 @@ C3    Plan change, part of R18. A stream beat       serious   ``ts_tready`` stay
       first ``TRACK_START`` belonged to no track,
       and an image at power-up could be lost or
       misaligned.
+C4    Plan change. A fabric reset between edges 2   serious   The shadow weights are held data with no      ``test=fabric_reset``,
+      and 3 of the ``wr_sos`` word of a ``SWITCH``            reset, and a write cut short by a fabric      ``test=registers``
+      switched the bank but blocked the weight                reset does not land in them. A ``SWITCH``
+      load, because the shadow weights that it                that has passed edge 2 applies in full.
+      copies were being cleared.
 ====  ============================================  ========  ============================================  ==================================

@@ -236,18 +236,20 @@ track. The table and all fabric registers are kept.
    ``wr_sos`` word.
 6. Clear ``IRQ_STATUS.compute_reset``.
 
-After a fabric reset alone the registers, shadow weights, ``IRQ_STATUS``
-and ``IRQ_ENABLE`` hold their reset values, while the compute domain goes
-on with its bank, weights and LMS settings. A command open at the reset was
-dropped, and a pending ``SWITCH`` was not applied.
+After a fabric reset alone the registers, ``IRQ_STATUS`` and
+``IRQ_ENABLE`` hold their reset values and the shadow weights keep theirs,
+while the compute domain goes on with its bank, weights and LMS settings.
+A command open at the reset was dropped, and a pending ``SWITCH`` was not
+applied unless its ``wr_sos`` word had already passed edge 2, in which case
+it applied in full.
 
 1. Wait for ``STATUS.ready``. It rises only once ``cclk`` runs.
 2. Read ``STATUS`` bits 3 to 5 to learn the bank and the LMS enables still
    in force.
 3. Write ``CTRL`` and post ``CONFIG`` between sectors. Write ``OFFSET``,
    ``ATI_THRESHOLD`` and ``IRQ_ENABLE`` again.
-4. Before any commit, write the shadow weights again, or read the active
-   ones back with ``WEIGHT_READ``.
+4. The shadow weights are kept. Read the active weights with
+   ``WEIGHT_READ`` before a commit if LMS may have adapted them.
 5. Post again the command that was open at the reset.
 6. Start the next track with ``TRACK_START`` as usual, with a discard flag
    set only for an image that was cut short.

@@ -355,15 +355,16 @@ Offset      Name                Access  Reset       Fields
 0x024       ``IRQ_ENABLE``      RW      0           bits as ``IRQ_STATUS``
 0x028       ``ATI_TOTAL``       RO      0           last published total
 0x02C       ``ATI_COUNT``       RO      0           [15:0] publications, wrapping
-0x100+4t    ``W1[t]``           RW      0           [11:0] shadow ``w1[t]``,
+0x100+4t    ``W1[t]``           RW      none        [11:0] shadow ``w1[t]``,
                                                     read sign-extended
-0x180+4t    ``W2[t]``           RW      0           shadow ``w2[t]``
-0x200+4t    ``V1[t]``           RW      0           shadow ``v1[t]``
-0x280+4t    ``V2[t]``           RW      0           shadow ``v2[t]``
+0x180+4t    ``W2[t]``           RW      none        shadow ``w2[t]``
+0x200+4t    ``V1[t]``           RW      none        shadow ``v1[t]``
+0x280+4t    ``V2[t]``           RW      none        shadow ``v2[t]``
 ==========  ==================  ======  ==========  ===================================
 
 ``t`` runs from 0 to ``T-1``. Higher offsets in each group of 32 words are
-unmapped.
+unmapped. The shadow weights are held data with no reset: they are
+undefined after power-up until written, and a fabric reset keeps them.
 
 ``STATUS`` has these fields, read from the compute domain through
 synchronizers where marked (c):
@@ -457,8 +458,9 @@ crossing. The table below gives the state after each reset alone.
 ============================  ===============================  ===============================
 State                         After ``crst_n`` alone           After ``s_hresetn`` alone
 ============================  ===============================  ===============================
-fabric registers, shadow      kept                             reset values
-weights, ``IRQ_ENABLE``
+fabric registers,             kept                             reset values
+``IRQ_ENABLE``
+shadow weights                kept                             kept
 ``IRQ_STATUS``                ``compute_reset`` set            cleared
 active weights                all 0                            kept
 active bank                   0                                kept
@@ -473,7 +475,7 @@ open command                  ends with ``STATUS.error``       one not yet start
                                                                compute domain is dropped, one
                                                                started there may complete; a
                                                                pending ``SWITCH`` is never
-                                                               applied
+                                                               applied, see below
 ``STATUS.ready``              low until the compute domain is  low until the compute end of the
                               out of reset                     command crossing is idle
 ============================  ===============================  ===============================
@@ -483,6 +485,12 @@ response. After a fabric reset the compute end is idle only once ``cclk``
 runs, so a stopped ``cclk`` keeps ``STATUS.ready`` low and no command can
 complete against a stale acknowledge. Firmware reads ``STATUS`` bits 3 to
 5 to learn the compute state after a reset of either domain.
+
+A ``SWITCH`` takes effect at edge 2 of its ``wr_sos`` word, where the bank
+changes, and its weights are loaded at edge 3. A fabric reset that begins
+before edge 2 cancels it, and one that begins after edge 2 leaves it
+applied in full, bank and weights alike, because the shadow weights have no
+reset.
 
 10. Collisions
 ==============

@@ -215,8 +215,9 @@ and ATI total) and keeps the table contents. The fabric domain keeps its
 registers and records the reset in ``IRQ_STATUS.compute_reset``.
 ``s_hresetn`` is released on an ``hclk`` edge by the AHB-Lite rules, so it
 is used directly as the synchronous reset of the fabric domain. A fabric
-reset alone returns the registers and shadow weights to their reset values
-while the compute domain goes on with its bank, weights and LMS settings.
+reset alone returns the registers to their reset values and keeps the
+shadow weights, which are held data without a reset, while the compute
+domain goes on with its bank, weights and LMS settings.
 Each reset also reaches the other domain through a reset synchronizer there
 and clears that end of every crossing. The full state after each reset is
 given in the interface specification, section 9.3.
