@@ -1,0 +1,92 @@
+# ============================================================================
+# backend.mk    Clock tree, routing, ECO, finishing and hand-off views
+# ============================================================================
+
+# The detailed router's result depends on its thread count, so the count is
+# fixed here rather than taken from the machine.
+export ROUTE_THREADS := 4
+
+# Setup slack (ps) of the clock groups below which a global route is not
+# worth a detailed route.
+export GRT_SETUP_FLOOR := -50
+
+BACKEND := flow/stage_report.tcl
+VIEWS   := $(BUILD)/views
+
+# The two settings above are stamped like files, so that the routing stages
+# run again when they change.
+ROUTE_SETTINGS := $(STAMPS)/route_settings.txt
+$(ROUTE_SETTINGS): FORCE | $(STAMPS)
+	@echo "ROUTE_THREADS=$(ROUTE_THREADS) GRT_SETUP_FLOOR=$(GRT_SETUP_FLOOR)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: cts route eco finish gds views backend
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(eval $(call stage,4_1_feedthrough,flow/feedthrough.tcl,$(BUILD)/3_place.odb,$(SDC) $(BACKEND)))
+$(eval $(call stage,4_cts,flow/cts.tcl,$(BUILD)/4_1_feedthrough.odb,$(SDC) $(BACKEND)))
+
+cts: $(BUILD)/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(eval $(call stage,5_1_grt,flow/global_route.tcl,$(BUILD)/4_cts.odb,$(SDC) $(BACKEND) $(ROUTE_SETTINGS)))
+$(eval $(call stage,5_route,flow/detail_route.tcl,$(BUILD)/5_1_grt.odb,$(SDC) $(BACKEND) $(ROUTE_SETTINGS)))
+
+route: $(BUILD)/5_route.odb
+
+# ----------------------------------------------------------------------------
+# ECO and finishing
+# ----------------------------------------------------------------------------
+
+# The ECO works on the routed block before fill, so that new cells find
+# free sites, and its result is what the final database and GDS are made of.
+$(eval $(call stage,6_1_eco,flow/eco.tcl,$(BUILD)/5_route.odb,$(SDC) $(BACKEND) $(ROUTE_SETTINGS)))
+$(eval $(call stage,6_final,flow/finish.tcl,$(BUILD)/6_1_eco.odb,$(SDC) $(BACKEND)))
+
+eco: $(BUILD)/6_1_eco.odb
+finish: $(BUILD)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The layout picture for the run records is drawn from the streamed GDS.
+$(eval $(call stamp,6_final_gds,$(BUILD)/6_final.odb flow/gds.py))
+$(BUILD)/6_final.gds: $(STAMPS)/6_final_gds.sha | $(LOGS)
+	rm -f $@
+	klayout -zz -r flow/gds.py \
+	  -rd platform_dir=$(PLATFORM_DIR) \
+	  -rd in_def=$(BUILD)/6_final.def \
+	  -rd out_gds=$@ \
+	  -rd out_png=runs/$(DESIGN_NAME)_layout.png 2>&1 | tee $(LOGS)/6_final_gds.log
+
+gds: $(BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Liberty and SPEF are written one corner a session, because with several
+# corners loaded every model takes the slow corner's clock to output.
+VIEW_CORNERS := SS TT FF
+
+$(eval $(call stamp,views,$(BUILD)/6_final.odb flow/views.tcl flow/common.tcl flow/config.mk $(SDC)))
+$(VIEWS)/$(DESIGN_NAME)_SS.lib: $(STAMPS)/views.sha $(BUILD)/6_final.gds | $(LOGS)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  INPUT=$(BUILD)/6_final.odb OUTPUT=$(VIEWS) VIEW_CORNER=$$corner \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
+	done
+	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
+	cp $(BUILD)/6_final.sdc $(VIEWS)/$(DESIGN_NAME).sdc
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+
+views: $(VIEWS)/$(DESIGN_NAME)_SS.lib
+
+backend: gds views

@@ -1,0 +1,72 @@
+# ============================================================================
+# views.tcl    Abstract, timing model and SPEF at one corner
+# ============================================================================
+
+source flow/common.tcl
+
+# One kit corner a session (SS, TT or FF): with several corners loaded,
+# every timing model takes the slow corner's clock to output.
+set corner $::env(VIEW_CORNER)
+set out    $::env(OUTPUT)/${block_name}_$corner
+
+# ----------------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------------
+
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt $::env(ASAP7_USE_VT) {
+  read_lef $lef_dir/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $lef_dir/$macro.lef
+}
+
+source $platform_dir/liberty_suppressions.tcl
+foreach vt $::env(ASAP7_USE_VT) {
+  foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                     SEQ_${vt}_${corner}_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$file
+  }
+}
+foreach macro $::env(MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_db $::env(INPUT)
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out.spef
+read_spef $out.spef
+
+# ----------------------------------------------------------------------------
+# Constraints without driving cells
+# ----------------------------------------------------------------------------
+
+# write_timing_model counts a port's driving cell into every arc, and the
+# top adds its own driver again, so the SDC's driving cells are left out
+# while it is read here.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_constraints
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $out.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)/$block_name.lef
+}
