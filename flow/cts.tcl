@@ -162,7 +162,7 @@ dict for {macro entries} $macro_pins {
   }
   set parent [[$leaf_buffer findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block $clock_buffer sram_clock_$index]
+  set buffer [odb::dbInst_create $block $clock_buffer sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -172,7 +172,7 @@ dict for {macro entries} $macro_pins {
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 903 [format "%s clocked by sram_clock_%d from %s, beside %s" $macro $index \
+  utl::info FLW 903 [format "%s clocked by sram_clock_buffer_%d from %s, beside %s" $macro $index \
     [$parent getName] [$leaf_buffer getName]]
   incr index
 }
