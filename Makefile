@@ -23,7 +23,7 @@ export FLOW_HOME REPORTS
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 SDC      := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place images ci ci-place check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place images ci ci-place check-floorplan check-floorplan-bad signoff bench-taps clean FORCE
 all: place
 
 $(LOGS) $(REPORTS) $(STAMPS):
@@ -127,6 +127,11 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+
+# The bench at tap counts other than the default, outside the sign-off tool,
+# which builds the design only as it stands.
+bench-taps:
+	scripts/bench_taps.sh 12 16
 
 # The whole sign-off run, then the project's own scripts for the targets
 # that the command does not measure. Both run even when the first fails.

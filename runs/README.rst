@@ -1,0 +1,32 @@
+.. ===========================================================================
+.. README.rst    Table of the flow runs
+.. ===========================================================================
+
+=======
+Runs
+=======
+
+Each row is one run of the flow on the committed scripts of its commit,
+at the slow corner (SS, 0.63 V, 100 C) with the 5% derates unless the
+stage column says otherwise. Slack is in ps, area is the standard-cell
+area without fill, and utilization counts cells, taps and macros over the
+core. A record of each run that decided something is beside this table.
+
+========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
+Run       Stage reached     T      cclk WNS   hclk WNS  TNS        Hold (FF)  Overflow  DRC    Area (um2)  Record
+========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
+synth-16  synthesis         16     -          -         -          -          -         -      9,358       tap_count.rst
+synth-18  synthesis         18     -          -         -          -          -         -      9,790       tap_count.rst
+synth-20  synthesis         20     -          -         -          -          -         -      10,300      tap_count.rst
+place-1   placement         16     -          -         -          -          -         -      -           outline.rst
+place-2   placement         20     -          -         -          -          -         -      -           outline.rst
+place-3   placement         20     +49.3      +0.4      0          -          -         -      -           outline.rst
+grt-1     global route      20     +5.1       +11.5     -12,315    +15.0      0         -      -           feedthrough_bound.rst
+grt-2     global route      20     +4.1       +6.4      0          +15.0      0         -      -           feedthrough_bound.rst
+========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
+
+The TNS of grt-1 is that of the path delay group, all of it on the request
+feedthroughs, whose bound missed the clock latency. place-1 used the plan's
+217 x 108 um core and filled 42% of it, place-2 a 198.7 x 99.4 um core
+filled to 54.3% at placement, and place-3 onwards the chosen 207.36 x
+103.68 um core.
