@@ -133,7 +133,10 @@ set_max_delay [expr {$ahb_response_max + $hclk_setup_uncertainty + $feedthrough}
 # Resets
 # ----------------------------------------------------------------------------
 
-set crossing_max 1000
+# One period of the faster clock bounds every crossing and asynchronous
+# input, so the bound follows the mode. In shift mode the reset
+# synchronizers pass their reset ports straight through.
+set crossing_max $cclk_period
 
 # crst_n is asynchronous to both clocks and reaches only reset synchronizers
 # and their test bypass, so it gets one cclk period and no hold check.

@@ -4,40 +4,85 @@ Pangani-WPC is the shingled-write precompensation and adjacent-track
 interference (ATI) estimator of a dual-actuator disk drive SoC, one instance
 per actuator. For each transition of the write data (four NRZ bit cells per
 cycle, 4.0 Gb/s) four lanes form a 6-bit timing code from a 128-entry table
-and a linear term over the two previously written tracks, the ATI estimate
-is summed per sector, and LMS adapts the table and the weights during a
-verify read. The block is hardened flat in ASAP7 at 1.0 GHz as an arrayable
-macro with eight SRAM macros, and two instances abut north-south.
+and a linear term over the two previously written tracks (20 taps each),
+the ATI estimate is summed per sector, and LMS adapts the table and the
+weights during a verify read. The block is hardened flat in ASAP7 at
+1.0 GHz as an arrayable macro with eight SRAM macros, and two instances
+abut north-south.
 
-![Placed block](runs/pangani_wpc_placement.png)
+![Routed block](runs/pangani_wpc_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes
 in [doc/integration.rst](doc/integration.rst) and the design review table in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). Runs and their records are
+in [runs/](runs/README.rst).
 
 ## Targets and results
 
-RESULTS_TABLE
+The table below gives each target of the specification against the
+measured figure. Figures marked `route-1` come from `signoff run --only`
+(timing, layout, structure and crossings) on the routed database before
+the ECO stage, at commit of this README; `grt-2` from the stage report at
+global route; `bench` from the sign-off bench run on the RTL. SRAM timing
+and power rest on the kit's typical-only fake views and are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| throughput | 4.0 Gb/s | 4.000 Gb/s | bench, `test=workload` |
+| latency, write data to code | constant, at most 7 cycles | 6 cycles, constant | bench, `test=workload` |
+| cells | about 50,000 (T 12 to 20) | 48,567 synthesized at T = 20, 51,922 placed | synth, route-1 |
+| compute clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +26.4 ps | route-1 stage report |
+| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +10.0 ps | route-1 stage report |
+| functional mode, setup at SS and FF | met | +10.0 ps worst | route-1 |
+| hold at FF | 8 ps uncertainty | +3.9 ps | route-1 |
+| shift mode at SS | 100 MHz | -63.6 ps (open, see Status) | route-1 |
+| clock insertion delay | at most 350 ps | 252 ps mean, 292 ps latest (SRAM pin) at SS | route-1 |
+| feedthrough | at most 200 ps each way | 190.0 ps worst (n_hrdata to s_hrdata) at SS | route-1 stage report |
+| clock-to-request match | within 20 ps | 23.2 ps (open) | route-1 stage report |
+| SLVT share | at most 25% | 7.7% | route-1 stage report |
+| utilization | 54% | 52.2% | route-1 |
+| outline | about 2:1, long side east-west | 211.68 x 108.00 um die, core 207.36 x 103.68 um | route-1 |
+| static IR drop | at most 2% per rail | 1.73% (estimate: SRAM power from the specification's figures) | route-1 |
+| routing | signals M1-M7, power M8-M9 | 0 router violations, signals on M2-M7 | route-1 |
+| pins | sides, layers, north twins aligned | checked at placement | `make check-floorplan` |
+| Liberty agreement | within 10 ps | open | - |
+
 
 ## Status
 
-STATUS_TEXT
+The block is **not signed off**. The RTL, bench, constraints and flow are
+complete at full size, and the flow runs from a clean checkout to a routed
+database with no router violations, timing met in functional mode at SS
+and FF, and IR drop within its limit. The open items are listed with their
+figures in [signoff/pending](signoff/pending); the main ones are the
+shift-mode setup path through the test-mode reset bypass (the crossing
+bound now follows the mode), ten high-fanout pins over the slew limit
+(repaired by the ECO stage), the 23.2 ps clock-to-request match of the
+feedthrough chains, and the Liberty agreement of the hand-off views. DRC
+and LVS have not been run on the final GDS yet.
+
+RTL freeze is not declared yet.
+
 
 ## Building
 
 The flow needs the tools of the machine image: OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
-Verilog, KLayout, and the sign-off command `signoff`, which judges every
-result and is the project's sign-off. The ASAP7 kit comes from the
-platform of OpenROAD-flow-scripts.
+Verilog, KLayout, and the sign-off command `signoff`. `signoff` judges
+every result and is the project's sign-off: only its `SIGNOFF PASS` signs
+the block off. The ASAP7 kit comes from the platform of
+OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off checks of lock, design and bench (with mutants), the flow through global placement, `signoff run --early` and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | the flow stage by stage into `build/pangani_wpc/` |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run and the project's own scripts |
+| `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
+| `make ci` | the flow through detailed placement, the floorplan check and its bad case, `signoff run --only lock,design,bench,mutants,coverage` and `signoff run --early` on the placed database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | the flow stage by stage into `build/pangani_wpc/`, one database per stage |
+| `make signoff` | the block from a clean checkout to GDS and views, the whole `signoff run`, the project's own scripts (`make check-own`) and the four-state reset check |
+| `make check-own-bad` | each own script on its bad input, where it must fail |
+| `make bench-taps` | the bench at 12 and 16 taps, outside sign-off |
 
-`build/` may be a link to a cache folder. Stages rerun when the content of
-their inputs changes.
+`build/` may be a link to a cache folder. A stage reruns when the content
+of its inputs changes. The hand-off views (GDS, LEF, Liberty at SS, TT and
+FF, netlist, SPEF, SDC) are written to `build/pangani_wpc/views/`.
