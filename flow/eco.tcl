@@ -46,8 +46,16 @@ proc cell_states {} {
 
 set before [cell_states]
 
+# Only real misses are repaired here. A hold margin of 10 ps added nine
+# buffers to a block that already met hold, and their reroute left the
+# router with 800 spacing markers that it did not clear.
 set setup_margin 0
-set hold_margin  10
+set hold_margin  0
+
+# repair_timing switches to the routed parasitics by itself on a routed
+# block, and repair_design does not, which left it judging slew on bare
+# pins. The source is set for both.
+est::set_parasitics_src detailed_routing
 
 global_route -start_incremental
 repair_design
@@ -95,11 +103,12 @@ dict for {name net} $touched {
 
 # On a routed block the router can stop on a pin without an access point
 # (DRT-1231) on a net that the ECO did not touch. That net's wires go too,
-# and the route is run again.
+# and the route is run again. Ten passes are enough for a few dozen nets,
+# and a route that has not converged by then stops the stage.
 proc route_touched {report} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return [detailed_route_num_drvs]
@@ -127,6 +136,9 @@ if {[dict size $touched] > 0} {
   set violations [route_touched $::env(REPORTS)/6_1_eco_drc.rpt]
   if {![design_is_routed]} {
     utl::error FLW 1203 "nets are left unrouted after the ECO"
+  }
+  if {$violations > 0} {
+    utl::error FLW 1207 "$violations router violations after the ECO, see 6_1_eco_drc.rpt"
   }
 }
 utl::info FLW 1204 "router violations after the ECO: $violations"

@@ -245,6 +245,10 @@ proc report_stage {stage {extra {}}} {
     }
   }
 
+  puts $file "\nElectrical limits"
+  puts $file [format "%-24s %12d" "max slew violations" [sta::max_slew_violation_count]]
+  puts $file [format "%-24s %12d" "max cap violations" [sta::max_capacitance_violation_count]]
+
   lassign [area_figures] cells cell_area tap_area macro_area fill_area utilization slvt_share
   puts $file "\nArea"
   puts $file [format "%-24s %12d" "standard cells" $cells]

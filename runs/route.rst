@@ -57,5 +57,4 @@ timing with the extracted parasitics before the final database.
 
 The clock feedthrough took 160.0 ps against 136.8 ps for the fastest
 request chain, a difference of 23.2 ps against the 20 ps that the pair
-needs. The clock chain carries the tap of the hclk tree root, which the
-request chains do not.
+needs. The cause has not been analysed yet.
