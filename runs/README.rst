@@ -24,6 +24,7 @@ place-3   placement         20     +49.3      +0.4      0          -          - 
 grt-1     global route      20     +5.1       +11.5     -12,315    +15.0      0         -      -           feedthrough_bound.rst
 grt-2     global route      20     +4.1       +6.4      0          +15.0      0         -      -           feedthrough_bound.rst
 route-1   detailed route    20     +26.4      +10.0     0          +3.9       0         0      7,192       route.rst
+eco-1     ECO, stopped      20     +26.4      +10.0     0          +3.9       0         1,654  7,192       eco.rst
 ========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
 
 The TNS of grt-1 is that of the path delay group, all of it on the request
