@@ -565,10 +565,12 @@ by the project's own scripts.
 12. Status of the figures
 =========================
 
-All figures in this document are plans or estimates. The figures that
-rest on the typical-only SRAM views (macro timing and power) are estimates.
-Nothing has been measured yet. The table below lists the main targets and
-the planned values.
+The figures in this document are plans or estimates, apart from the
+outline of section 8.1, which placed runs set. The figures that rest on the
+typical-only SRAM views (macro timing and power) are estimates. Measured
+results stand in the README's table of targets, each with the run that
+gave it, and in runs/. The table below lists the main targets and the
+planned values.
 
 ===================================  ==================  =================
 Target                               Specification       Plan

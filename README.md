@@ -58,9 +58,12 @@ and FF, and IR drop within its limit. The open items are listed with their
 figures in [signoff/pending](signoff/pending); the main ones are the
 shift-mode setup path through the test-mode reset bypass (the crossing
 bound now follows the mode), ten high-fanout pins over the slew limit
-(repaired by the ECO stage), the 23.2 ps clock-to-request match of the
-feedthrough chains, and the Liberty agreement of the hand-off views. DRC
-and LVS have not been run on the final GDS yet.
+that the flow's repair does not see, the 23.2 ps clock-to-request match
+of the feedthrough chains, and the Liberty agreement of the hand-off views.
+The first ECO stage on the routed database did not converge and was
+stopped (runs/eco.rst), so no final database, GDS or hand-off views came
+out of this pass, and the whole sign-off run, DRC and LVS among it, has not
+been run on a final layout yet.
 
 RTL freeze is not declared yet.
 
