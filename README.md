@@ -65,6 +65,17 @@ stopped (runs/eco.rst), so no final database, GDS or hand-off views came
 out of this pass, and the whole sign-off run, DRC and LVS among it, has not
 been run on a final layout yet.
 
+The testbench (tb/pangani_wpc_tb.sv, with the reference model in
+model/wpc_ref_model.sv) has twelve runs, all passing on the RTL and on the
+synthesized and clock-tree netlists in the sign-off gate-level simulation.
+Coverage and the mutation bars pass. Three drawn mutants survive, each
+checked by a directed probe and left because the specification does not
+define what it changes: a `WEIGHT_READ` wait two cycles shorter with the
+same result (`wpc_command.sv`, `wait_count[1]`), the reset value of the
+fabric-side record of the compute reset, which only delays an internal flag
+by a cycle (`wpc_ahb.sv`, `crst_seen_last`), and `rdata_q` loaded in cycles
+where AHB-Lite leaves `HRDATA` undefined (`wpc_ahb.sv`, `read_pending`).
+
 RTL freeze is not declared yet.
 
 
