@@ -52,13 +52,12 @@ set before [cell_states]
 set setup_margin 0
 set hold_margin  0
 
-# repair_timing switches to the routed parasitics by itself on a routed
-# block, and repair_design does not, which left it judging slew on bare
-# pins. The source is set for both.
-est::set_parasitics_src detailed_routing
-
+# repair_design on a routed block judged slew on bare pins, and with the
+# routed parasitics as its source it stopped on a net whose global route
+# did not reach all its pins (RSZ-0074). Slew is fixed by sizing against
+# the SPEF instead.
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
+size_slew_drivers
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -11,16 +11,19 @@ read_constraints
 set_parasitics
 set_dont_use $::env(DONT_USE)
 
-set db          [ord::get_db]
-set block       [ord::get_db_block]
-set core        [$block getCoreArea]
-set buffer      [$db findMaster BUFx4_ASAP7_75t_$::primary_vt]
-set root_buffer [$db findMaster BUFx16f_ASAP7_75t_$::primary_vt]
+set db           [ord::get_db]
+set block        [ord::get_db_block]
+set core         [$block getCoreArea]
+set tap_buffer   [$db findMaster BUFx4_ASAP7_75t_$::primary_vt]
+set stage_buffer [$db findMaster BUFx12_ASAP7_75t_$::primary_vt]
+set root_buffer  [$db findMaster BUFx16f_ASAP7_75t_$::primary_vt]
 
-# Every chain has three BUFx4 stages: at the south pin, at half height and
-# at the north pin. The north stage drives the n_ port, as the upper
-# instance's constraints assume.
-set stage_rows {south middle north}
+# Every chain has three stages: at the south pin, at half height and at the
+# north pin, whose stage drives the n_ port. With BUFx4 stages the routed
+# chains spread from 137 to 160 ps, because each stage followed the 7 to
+# 10 fF that its route happened to take. A BUFx12 sees the same spread of
+# load with about a third of the change in delay.
+set stages {south middle north}
 
 # ----------------------------------------------------------------------------
 # Chains to build
@@ -56,61 +59,63 @@ utl::info FLW 801 "feedthrough chains: [llength $chains]"
 # Rows of the column
 # ----------------------------------------------------------------------------
 
-set cell_w  [$buffer getWidth]
 set site_w  [[[lindex [$block getRows] 0] getSite] getWidth]
-set span_lo [expr {[lindex $chains 0 0] - $cell_w}]
-set span_hi [expr {[lindex $chains end 0] + $cell_w}]
+set row_h   [[[lindex [$block getRows] 0] getSite] getHeight]
+set span_lo [expr {[lindex $chains 0 0] - [$stage_buffer getWidth]}]
+set span_hi [expr {[lindex $chains end 0] + [$stage_buffer getWidth]}]
 
-# A row serves when it spans the column and holds no fixed cell there (taps
-# stand every 25 um and would split the stage).
-proc row_is_free {row} {
+set column_rows {}
+foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] > $::span_lo || [$box xMax] < $::span_hi} {
-    return 0
+  if {[$box xMin] <= $span_lo && [$box xMax] >= $span_hi} {
+    lappend column_rows [list [$box yMin] $row]
   }
-  foreach inst [$::block getInsts] {
-    if {![$inst isFixed]} continue
-    set other [$inst getBBox]
-    if {[$other yMin] < [$box yMax] && [$box yMin] < [$other yMax] &&
-        [$other xMin] < $::span_hi && $::span_lo < [$other xMax]} {
-      return 0
-    }
+}
+set column_rows [lsort -integer -index 0 $column_rows]
+
+# The x extent of every fixed cell in the column, by row. Taps stand every
+# 25 um in each row, so no row holds a whole stage.
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > $span_lo && [$box xMin] < $span_hi} {
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
-  return 1
 }
 
-# The free row nearest to a height, searched in one direction (1 up, -1 down).
-proc free_row_from {y step} {
-  set rows [lsort -integer -index 0 [lmap row [$::block getRows] {list [[$row getBBox] yMin] $row}]]
+# Places a cell centred on x in the first row from a height, searching up
+# (1) or down (-1), where it overlaps no fixed cell and no cell of the
+# column placed before it.
+proc place_near {inst centre_x y step} {
+  set rows $::column_rows
   if {$step < 0} {
     set rows [lreverse $rows]
   }
+  set width [[$inst getMaster] getWidth]
   foreach entry $rows {
     lassign $entry row_y row
     if {($step > 0 && $row_y < $y) || ($step < 0 && $row_y > $y)} continue
-    if {[row_is_free $row]} {
-      return $row
+    set origin [[$row getBBox] xMin]
+    set x [expr {$origin + round(double($centre_x - $width / 2 - $origin) / $::site_w) * $::site_w}]
+    set free 1
+    if {[dict exists $::taken $row_y]} {
+      foreach extent [dict get $::taken $row_y] {
+        lassign $extent low high
+        if {$x < $high && $low < $x + $width} {
+          set free 0
+          break
+        }
+      }
     }
+    if {!$free} continue
+    dict lappend ::taken $row_y [list $x [expr {$x + $width}]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    return
   }
-  utl::error FLW 802 "no free row for the feedthrough column from y [microns $y]"
-}
-
-set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
-set south_row  [free_row_from [$core yMin] 1]
-set tap_row    [free_row_from [expr {[[$south_row getBBox] yMin] + $row_h}] 1]
-set middle_row [free_row_from [expr {([$core yMin] + [$core yMax]) / 2}] 1]
-set north_row  [free_row_from [expr {[$core yMax] - $row_h}] -1]
-set root_row   [free_row_from [expr {[[$tap_row getBBox] yMin] + $row_h}] 1]
-foreach row [list $south_row $tap_row $middle_row $north_row] {
-  utl::info FLW 803 [format "column row %s at y %.3f" [$row getName] [microns [[$row getBBox] yMin]]]
-}
-
-proc place_in_row {inst row centre_x} {
-  set origin [[$row getBBox] xMin]
-  set steps  [expr {round(double($centre_x - [[$inst getMaster] getWidth] / 2 - $origin) / $::site_w)}]
-  $inst setOrient [$row getOrient]
-  $inst setLocation [expr {$origin + $steps * $::site_w}] [[$row getBBox] yMin]
-  $inst setPlacementStatus FIRM
+  utl::error FLW 802 "no room in the column for [$inst getName] from y [microns $y]"
 }
 
 # ----------------------------------------------------------------------------
@@ -120,10 +125,12 @@ proc place_in_row {inst row centre_x} {
 # The port buffer of each request stays as the tap that feeds the block's
 # own logic and moves next to the pin, so that every south port net carries
 # the same two loads. s_hclk gets a BUFx16f tap as the root driver of its
-# tree, placed just above the column and legalized with the other cells.
-# The old north port buffers go.
+# tree. The old north port buffers go.
 set chain_cells {}
 set chain_nets  {}
+set taps        {}
+set roots       {}
+set stage_cells [dict create]
 foreach chain $chains {
   lassign $chain centre_x south north
   set base [string map {[ _ ] ""} [string range [$south getName] 2 end]]
@@ -146,10 +153,10 @@ foreach chain $chains {
   set first [lindex $loads 0]
   if {[llength $loads] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]]} {
     set tap [$first getInst]
-    if {[$tap getMaster] ne $buffer} {
-      $tap swapMaster $buffer
+    if {[$tap getMaster] ne $tap_buffer} {
+      $tap swapMaster $tap_buffer
     }
-    place_in_row $tap $tap_row $centre_x
+    lappend taps [list $tap $centre_x]
   } else {
     set tap [odb::dbInst_create $block $root_buffer feedthrough_${base}_tap]
     set tree_net [odb::dbNet_create $block feedthrough_${base}_tree]
@@ -160,14 +167,13 @@ foreach chain $chains {
     }
     [$tap findITerm A] connect $south_net
     [$tap findITerm Y] connect $tree_net
-    place_in_row $tap $root_row $centre_x
-    $tap setPlacementStatus PLACED
+    lappend roots [list $tap $centre_x]
   }
   lappend chain_cells $tap
 
   set input $south_net
-  foreach stage $stage_rows row [list $south_row $middle_row $north_row] {
-    set inst [odb::dbInst_create $block $buffer feedthrough_${base}_$stage]
+  foreach stage $stages {
+    set inst [odb::dbInst_create $block $stage_buffer feedthrough_${base}_$stage]
     [$inst findITerm A] connect $input
     if {$stage eq "north"} {
       set output $north_net
@@ -178,12 +184,40 @@ foreach chain $chains {
       lappend chain_nets $output
     }
     [$inst findITerm Y] connect $output
-    place_in_row $inst $row $centre_x
+    dict lappend stage_cells $stage [list $inst $centre_x]
     lappend chain_cells $inst
     set input $output
   }
   lappend chain_nets $south_net $north_net
 }
+
+# Stages first, so that they sit nearest their heights, then the taps in
+# the rows above the south stage. A root driver is placed loosely over the
+# column and legalized with the other cells.
+set starts [dict create \
+  south  [list [$core yMin] 1] \
+  middle [list [expr {([$core yMin] + [$core yMax]) / 2}] 1] \
+  north  [list [expr {[$core yMax] - $row_h}] -1]]
+foreach stage $stages {
+  lassign [dict get $starts $stage] y step
+  foreach entry [dict get $stage_cells $stage] {
+    place_near {*}$entry $y $step
+  }
+}
+foreach entry $taps {
+  place_near {*}$entry [$core yMin] 1
+}
+foreach entry $roots {
+  lassign $entry root centre_x
+  $root setLocation [expr {$centre_x - [$root_buffer getWidth] / 2}] [expr {[$core yMin] + 8 * $row_h}]
+  $root setPlacementStatus PLACED
+}
+
+set used [dict create]
+foreach inst $chain_cells {
+  dict set used [lindex [$inst getLocation] 1] 1
+}
+utl::info FLW 803 "column rows in use: [lsort -integer [dict keys $used]]"
 
 # Sizing, buffering and the tree must leave the chains as built. The flag
 # also keeps global_connect off these cells, so their supplies go first.

@@ -67,17 +67,26 @@ if {$open_rows > 0} {
 global_connect
 check_supplies 1
 
-# Fill next to routed wires is checked by the router's own rules.
+# The router's checker looks at the filled block. A bare check also marks
+# false faults at the edges of its tiles (about 500 on the block before
+# fill), so only the markers that name a fill or decap cell count here.
 drt::check_drc -output_file $::env(REPORTS)/6_final_drc.rpt
 set markers 0
+set fill_markers 0
 set file [open $::env(REPORTS)/6_final_drc.rpt]
 foreach line [split [read $file] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
+  set line [string trim $line]
+  if {[string match "violation type:*" $line]} {
     incr markers
+  } elseif {[string match "srcs:*" $line] && [string match "*FILLER_*" $line]} {
+    incr fill_markers
   }
 }
 close $file
-utl::info FLW 1302 "router check after fill: $markers markers"
+utl::info FLW 1302 "router check after fill: $markers markers, $fill_markers of them on fill"
+if {$fill_markers > 0} {
+  utl::error FLW 1303 "fill breaks the routing rules in $fill_markers places, see 6_final_drc.rpt"
+}
 
 save_stage
 write_def $stem.def
@@ -102,4 +111,4 @@ extract_corners $stem.spef
 set ::clock_tree_built 1
 read_constraints
 write_sdc -no_timestamp $stem.sdc
-report_stage 6_final [dict create fill_markers $markers]
+report_stage 6_final [dict create check_markers $markers fill_markers $fill_markers]

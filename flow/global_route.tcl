@@ -62,7 +62,18 @@ report_stage 5_1_grt_unrepaired [dict create overflow $overflow]
 set setup_margin 5
 set hold_margin  15
 
-repair_design
+# Slew and capacitance are repaired to 90% of their limits, which leaves
+# room for the extracted parasitics to come out above these estimates.
+set slew_margin 10
+set cap_margin  10
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# repair_design passes over nets that case analysis holds constant, such as
+# the test_mode tree in functional mode, but sign-off still holds their pins
+# to the 320 ps limit. The ten slew misses of the first routed block were
+# all on one such net.
+size_slew_drivers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

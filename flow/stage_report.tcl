@@ -1,5 +1,5 @@
 # ============================================================================
-# stage_report.tcl    Timing, clock, feedthrough and area figures of a stage
+# stage_report.tcl    Stage figures and slew fixes shared by the back end
 # ============================================================================
 
 # Path groups as the SDC makes them: one for each clock, the set_max_delay
@@ -23,6 +23,49 @@ proc extract_corners {spef} {
   write_spef $spef
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slew by sizing
+# ----------------------------------------------------------------------------
+
+# The inverter or buffer that drives a pin over its slew limit is sized up
+# to x4, or to x8 where x4 does not do. Other drivers are only reported.
+proc size_slew_drivers {} {
+  for {set pass 0} {$pass < 2} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+
+    set drivers [dict create]
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set load [sta::sta_to_db_pin $pin]
+      if {$load eq "NULL" || [$load getNet] eq "NULL"} continue
+      foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      return
+    }
+
+    set size [expr {$pass == 0 ? 4 : 8}]
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(INV|BUF)x\w+?_(ASAP7_75t_\w+)$} $master -> family library]} {
+        set stronger [[ord::get_db] findMaster ${family}x${size}_$library]
+        utl::info FLW 1401 "slew: $name $master to [$stronger getName]"
+        $inst swapMaster $stronger
+      } else {
+        utl::warn FLW 1402 "slew on a net driven by $name ($master) is left as it is"
+      }
+    }
   }
 }
 
