@@ -73,15 +73,32 @@ gds: $(BUILD)/6_final.gds
 # ----------------------------------------------------------------------------
 
 # Liberty and SPEF are written one corner a session, because with several
-# corners loaded every model takes the slow corner's clock to output.
+# corners loaded every model takes the slow corner's clock to output. Each
+# corner gets a late view and an early one, whose output arcs come from a
+# second session at the kit's minimum pin capacitances.
 VIEW_CORNERS := SS TT FF
+EARLY_LIB    := $(BUILD)/early_lib
+KIT_LIBS      = $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach vt,$(ASAP7_USE_VT), \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*)))
 
-$(eval $(call stamp,views,$(BUILD)/6_final.odb flow/views.tcl flow/common.tcl flow/config.mk $(SDC)))
+$(eval $(call stamp,views,$(BUILD)/6_final.odb flow/views.tcl flow/common.tcl flow/config.mk $(SDC) \
+	flow/clock_arc.py flow/early_liberty.py flow/early_view.py))
 $(VIEWS)/$(DESIGN_NAME)_SS.lib: $(STAMPS)/views.sha $(BUILD)/6_final.gds | $(LOGS)
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) $(EARLY_LIB) && mkdir -p $(VIEWS) $(EARLY_LIB)
+	for lib in $(foreach corner,$(VIEW_CORNERS),$(call KIT_LIBS,$(corner))); do \
+	  python3 flow/early_liberty.py $$lib $(EARLY_LIB)/$$(basename $$lib .gz) >/dev/null || exit 1; \
+	done
 	for corner in $(VIEW_CORNERS); do \
 	  INPUT=$(BUILD)/6_final.odb OUTPUT=$(VIEWS) VIEW_CORNER=$$corner \
 	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
+	  INPUT=$(BUILD)/6_final.odb OUTPUT=$(VIEWS) VIEW_CORNER=$$corner VIEW_EARLY_LIB_DIR=$(EARLY_LIB) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$${corner}_early.log || exit 1; \
+	  for lib in $(VIEWS)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/$(DESIGN_NAME)_$${corner}_early_session.lib; do \
+	    python3 flow/clock_arc.py $$lib s_hclk n_hclk || exit 1; \
+	  done; \
+	  python3 flow/early_view.py $(VIEWS)/$(DESIGN_NAME)_$$corner.lib \
+	    $(VIEWS)/$(DESIGN_NAME)_$${corner}_early_session.lib $(VIEWS)/$(DESIGN_NAME)_$${corner}_early.lib || exit 1; \
+	  rm $(VIEWS)/$(DESIGN_NAME)_$${corner}_early_session.lib; \
 	done
 	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
 	cp $(BUILD)/6_final.sdc $(VIEWS)/$(DESIGN_NAME).sdc

@@ -9,12 +9,16 @@ source flow/common.tcl
 set corner $::env(VIEW_CORNER)
 set out    $::env(OUTPUT)/${block_name}_$corner
 
+# The early session reads the kit's Liberty at its minimum pin capacitances
+# (flow/early_liberty.py) and the parasitics of the late one.
+set early   [expr {[info exists ::env(VIEW_EARLY_LIB_DIR)]}]
+
 # ----------------------------------------------------------------------------
 # Libraries of the corner
 # ----------------------------------------------------------------------------
 
 set lef_dir $platform_dir/lef
-set lib_dir $platform_dir/lib/NLDM
+set lib_dir [expr {$early ? $::env(VIEW_EARLY_LIB_DIR) : "$platform_dir/lib/NLDM"}]
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt $::env(ASAP7_USE_VT) {
@@ -29,11 +33,11 @@ foreach vt $::env(ASAP7_USE_VT) {
   foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                      OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
                      SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$file
+    read_liberty $lib_dir/asap7sc7p5t_[expr {$early ? [string map {.gz ""} $file] : $file}]
   }
 }
 foreach macro $::env(MACROS) {
-  read_liberty $lib_dir/$macro.lib
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 
 read_db $::env(INPUT)
@@ -42,9 +46,11 @@ read_db $::env(INPUT)
 # Parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out.spef
+if {!$early} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out.spef
+}
 read_spef $out.spef
 
 # ----------------------------------------------------------------------------
@@ -65,6 +71,10 @@ rename sdc_set_driving_cell set_driving_cell
 # Views
 # ----------------------------------------------------------------------------
 
+if {$early} {
+  write_timing_model -library_name ${block_name}_$corner -cell_name $block_name ${out}_early_session.lib
+  exit
+}
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $out.lib
 
 if {$corner eq "SS"} {

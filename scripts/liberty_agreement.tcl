@@ -19,7 +19,8 @@ set scratch  [setting CHECKS_DIR build/checks]/liberty
 # combinational arcs with the block's own paths. Both are nominal, because
 # the SoC derates the view like any other cell. The clock feedthrough
 # carries the clock as data, so n_hclk is compared by its latest and
-# earliest rising and falling arrival instead.
+# earliest rising and falling arrival instead. The view side times late
+# paths with the late view and early paths with the early one.
 proc port_clock {name} {
   if {[regexp {^(s_|n_|id_strap|scan_in\[[67]\]|scan_out\[[67]\])} $name]} {
     return hclk
@@ -32,6 +33,10 @@ proc constrain_ports {} {
   create_clock -name hclk -period 2500 [get_ports s_hclk]
   set_propagated_clock [all_clocks]
   set_case_analysis 0 [get_ports test_mode]
+
+  # Hold exceptions of the block's own constraints
+  set_false_path -hold -from [get_ports crst_n]
+  set_false_path -hold -from [get_ports s_hresetn] -to [get_clocks cclk]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
   set_load 5 [all_outputs]
   foreach port [concat [all_inputs] [all_outputs]] {
@@ -69,7 +74,9 @@ if {[info exists ::env(CHECK_CORNER)]} {
     read_spef [corner_file [setting SPEF build/pangani_wpc/views/pangani_wpc_CORNER.spef] $corner]
     check_annotation
   } else {
-    read_liberty [corner_file [setting LIBERTY build/pangani_wpc/views/pangani_wpc_CORNER.lib] $corner]
+    set late [corner_file [setting LIBERTY build/pangani_wpc/views/pangani_wpc_CORNER.lib] $corner]
+    read_liberty -max $late
+    read_liberty -min [existing [file rootname $late]_early.lib]
     set lines {}
     set pins {}
     dict for {name entry} [netlist_ports $netlist] {
