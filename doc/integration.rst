@@ -325,3 +325,31 @@ Shift runs at up to 100 MHz on both clocks with ``test_mode`` and
 ``crst_n`` and ``s_hresetn`` reset the block directly, past the reset
 synchronizers, and holds the memory enables low. In functional use
 ``test_mode``, ``scan_en`` and ``scan_in`` are tied low.
+
+10. Hand-off views
+==================
+
+``make views`` writes the views of the finished block into
+``build/pangani_wpc/views/``: the GDS, the abstract LEF, the netlist, the
+SDC, and the SPEF and two Liberty views of each corner (SS, TT and FF).
+Each corner's views come from an OpenROAD session with only that corner's
+libraries loaded, so that no view takes another corner's delays.
+
+============================  ==========================================
+View                          Use at the top
+============================  ==========================================
+``pangani_wpc_<C>.lib``       late paths: ``read_liberty -max``
+``pangani_wpc_<C>_early.lib`` early paths: ``read_liberty -min``
+============================  ==========================================
+
+The late view holds the block's arcs as ``write_timing_model`` writes them
+from the longest path to each output. The early view differs only in its
+output arcs. They are taken at the minimum pin capacitances of the kit's
+cells and, where registers of unequal depth reach one output, from the
+register of the shortest path, so that hold at the top is timed on the
+block's shortest paths. Both views are written without the driving cells
+of the block's constraints, because the top adds its own drivers. The
+clock feedthrough is one combinational arc from ``s_hclk`` to ``n_hclk``,
+which the top times as a clock path. The project's own check
+``liberty_agreement`` compares each view with the routed block's own port
+timing, with the block's drivers and loads on both sides, at each corner.

@@ -49,6 +49,12 @@ for name, (start, end) in sorted(late_pins.items(), key=lambda item: item[1][0],
     begin, finish = session_pins[name]
     late = late[:start] + session[begin:finish] + late[end:]
 
+# A library of its own name, so that the top reads both views without a
+# clash of library names
+late, count = re.subn(r"^library\s*\(\s*([^)\s]+)\s*\)", r"library (\1_early)", late, count=1, flags=re.M)
+if count != 1:
+    sys.exit("early_view: no library header in the late view")
+
 with open(target, "w") as file:
     file.write(late)
 print(f"early_view: {len(late_pins)} output pins from {session_path}")

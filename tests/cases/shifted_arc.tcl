@@ -2,8 +2,9 @@
 # shifted_arc.tcl    Views with one setup arc shifted by 30 ps
 # ============================================================================
 
-# Copies the three views and takes 30 ps off the setup constraint of
-# wr_valid in the SS view, which makes the view optimistic at the SoC.
+# Copies the late and early views of the three corners and takes 30 ps off
+# the setup constraint of wr_valid in the late SS view, which makes the
+# view optimistic at the SoC.
 set template $::env(LIBERTY)
 file mkdir $::env(OUTPUT)
 
@@ -30,4 +31,9 @@ foreach corner {SS TT FF} {
   set file [open $::env(OUTPUT)/[file tail $source] w]
   puts -nonewline $file $text
   close $file
+}
+
+foreach corner {SS TT FF} {
+  set early [file rootname [string map [list CORNER $corner] $template]]_early.lib
+  file copy -force $early $::env(OUTPUT)/[file tail $early]
 }
