@@ -335,14 +335,15 @@ SDC, and the SPEF and two Liberty views of each corner (SS, TT and FF).
 Each corner's views come from an OpenROAD session with only that corner's
 libraries loaded, so that no view takes another corner's delays.
 
-============================  ==========================================
-View                          Use at the top
-============================  ==========================================
-``pangani_wpc_<C>.lib``       late paths: ``read_liberty -max``
-``pangani_wpc_<C>_early.lib`` early paths: ``read_liberty -min``
-============================  ==========================================
+=============================  ==========================================
+View                           Use at the top
+=============================  ==========================================
+``pangani_wpc_<C>.lib``        late paths: ``read_liberty -max``
+``pangani_wpc_<C>_early.lib``  early paths: ``read_liberty -min``
+=============================  ==========================================
 
-The late view holds the block's arcs as ``write_timing_model`` writes them
+``<C>`` is the corner, and the early view's library is named
+``pangani_wpc_<C>_early``. The late view holds the block's arcs as ``write_timing_model`` writes them
 from the longest path to each output. The early view differs only in its
 output arcs. They are taken at the minimum pin capacitances of the kit's
 cells and, where registers of unequal depth reach one output, from the

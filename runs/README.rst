@@ -12,23 +12,28 @@ stage column says otherwise. Slack is in ps, area is the standard-cell
 area without fill, and utilization counts cells, taps and macros over the
 core. A record of each run that decided something is beside this table.
 
-========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
-Run       Stage reached     T      cclk WNS   hclk WNS  TNS        Hold (FF)  Overflow  DRC    Area (um2)  Record
-========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
-synth-16  synthesis         16     -          -         -          -          -         -      9,358       tap_count.rst
-synth-18  synthesis         18     -          -         -          -          -         -      9,790       tap_count.rst
-synth-20  synthesis         20     -          -         -          -          -         -      10,300      tap_count.rst
-place-1   placement         16     -          -         -          -          -         -      -           outline.rst
-place-2   placement         20     -          -         -          -          -         -      -           outline.rst
-place-3   placement         20     +49.3      +0.4      0          -          -         -      -           outline.rst
-grt-1     global route      20     +5.1       +11.5     -12,315    +15.0      0         -      -           feedthrough_bound.rst
-grt-2     global route      20     +4.1       +6.4      0          +15.0      0         -      -           feedthrough_bound.rst
-route-1   detailed route    20     +26.4      +10.0     0          +3.9       0         0      7,192       route.rst
-eco-1     ECO, stopped      20     +26.4      +10.0     0          +3.9       0         1,654  7,192       eco.rst
-========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
+=========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
+Run        Stage reached     T      cclk WNS   hclk WNS  TNS        Hold (FF)  Overflow  DRC    Area (um2)  Record
+=========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
+synth-16   synthesis         16     -          -         -          -          -         -      9,358       tap_count.rst
+synth-18   synthesis         18     -          -         -          -          -         -      9,790       tap_count.rst
+synth-20   synthesis         20     -          -         -          -          -         -      10,300      tap_count.rst
+place-1    placement         16     -          -         -          -          -         -      -           outline.rst
+place-2    placement         20     -          -         -          -          -         -      -           outline.rst
+place-3    placement         20     +49.3      +0.4      0          -          -         -      -           outline.rst
+grt-1      global route      20     +5.1       +11.5     -12,315    +15.0      0         -      -           feedthrough_bound.rst
+grt-2      global route      20     +4.1       +6.4      0          +15.0      0         -      -           feedthrough_bound.rst
+route-1    detailed route    20     +26.4      +10.0     0          +3.9       0         0      7,192       route.rst
+eco-1      ECO, stopped      20     +26.4      +10.0     0          +3.9       0         1,654  7,192       eco.rst
+route-2    GDS               20     +21.1      +8.5      0          +6.4       0         0      7,212       route_2.rst
+signoff-1  sign-off          20     +21.1      +8.5      0          +6.4       0         0      7,212       signoff.rst
+signoff-2  sign-off          20     +21.1      +8.5      0          +6.4       0         0      7,212       signoff.rst
+=========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
 
 The TNS of grt-1 is that of the path delay group, all of it on the request
 feedthroughs, whose bound missed the clock latency. place-1 used the plan's
 217 x 108 um core and filled 42% of it, place-2 a 198.7 x 99.4 um core
 filled to 54.3% at placement, and place-3 onwards the chosen 207.36 x
-103.68 um core.
+103.68 um core. The sign-off rows take the slack of route-2's stage
+report and the DRC count of the sign-off deck; their hold is the sign-off
+command's worst over both modes and all corners.

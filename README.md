@@ -21,53 +21,59 @@ in [runs/](runs/README.rst).
 ## Targets and results
 
 The table below gives each target of the specification against the
-measured figure. Figures marked `route-1` come from `signoff run --only`
-(timing, layout, structure and crossings) on the routed database before
-the ECO stage, at commit of this README; `grt-2` from the stage report at
-global route; `bench` from the sign-off bench run on the RTL. SRAM timing
-and power rest on the kit's typical-only fake views and are estimates.
+measured figure. `signoff-2` is the whole `make signoff` run recorded in
+[runs/signoff.rst](runs/signoff.rst): the sign-off command's figures, and
+the project's own scripts for what that command does not measure. `route-2`
+is the stage report of the same build ([runs/route_2.rst](runs/route_2.rst)).
+Both ran on the scripts of the commit that added these records, with the
+flow at 8 threads. SRAM timing and power rest on the kit's typical-only
+fake views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | 4.0 Gb/s | 4.000 Gb/s | bench, `test=workload` |
-| latency, write data to code | constant, at most 7 cycles | 6 cycles, constant | bench, `test=workload` |
-| cells | about 50,000 (T 12 to 20) | 48,567 synthesized at T = 20, 51,922 placed | synth, route-1 |
-| compute clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +26.4 ps | route-1 stage report |
-| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +10.0 ps | route-1 stage report |
-| functional mode, setup at SS and FF | met | +10.0 ps worst | route-1 |
-| hold at FF | 8 ps uncertainty | +3.9 ps | route-1 |
-| shift mode at SS | 100 MHz | -63.6 ps (open, see Status) | route-1 |
-| clock insertion delay | at most 350 ps | 252 ps mean, 292 ps latest (SRAM pin) at SS | route-1 |
-| feedthrough | at most 200 ps each way | 190.0 ps worst (n_hrdata to s_hrdata) at SS | route-1 stage report |
-| clock-to-request match | within 20 ps | 23.2 ps (open) | route-1 stage report |
-| SLVT share | at most 25% | 7.7% | route-1 stage report |
-| utilization | 54% | 52.2% | route-1 |
-| outline | about 2:1, long side east-west | 211.68 x 108.00 um die, core 207.36 x 103.68 um | route-1 |
-| static IR drop | at most 2% per rail | 1.73% (estimate: SRAM power from the specification's figures) | route-1 |
-| routing | signals M1-M7, power M8-M9 | 0 router violations, signals on M2-M7 | route-1 |
-| pins | sides, layers, north twins aligned | checked at placement | `make check-floorplan` |
-| Liberty agreement | within 10 ps | open | - |
+| throughput | 4.0 Gb/s | 4.000 Gb/s | signoff-2, bench |
+| latency, write data to code | constant, at most 7 cycles | 6 cycles, constant | signoff-2, bench |
+| cells | about 50,000 (T 12 to 20) | 48,567 synthesized at T = 20, 51,892 placed and routed | signoff-2 |
+| compute clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +21.1 ps | route-2 |
+| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +8.5 ps | route-2 |
+| setup, functional and shift modes, SS to FF | met | +8.5 ps worst | signoff-2 |
+| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +6.4 ps worst (FF) | signoff-2 |
+| clock insertion delay | at most 350 ps | 305.6 ps cclk, 287.0 ps hclk, latest sink at SS | signoff-2, own script |
+| feedthrough | at most 200 ps each way | 182.4 ps worst (southward) at SS | signoff-2, own script |
+| clock-to-request match | within 20 ps at SS and FF | 14.6 ps at SS, 9.4 ps at FF | signoff-2, own script |
+| SLVT share | at most 25% | 7.7% | signoff-2, own script |
+| utilization | 54% | 52.3% | signoff-2 |
+| outline | about 2:1, long side east-west | die 211.68 x 108.00 um, core 207.36 x 103.68 um (2.00) | signoff-2 |
+| static IR drop | at most 2% per rail | 1.73% (estimate: SRAM power from the specification's figures) | signoff-2 |
+| power, sustained workload at TT | - | 81.5 mW, of which 61.3 mW SRAM estimates | signoff-2 |
+| routing | signals M1-M7, power M8-M9 | 0 router and 0 judged DRC violations, signals on M2-M7 | signoff-2 |
+| pins | sides, layers, north twins aligned | 0 faults in 336 ports, 90 twins | signoff-2, own script |
+| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +645.7 ps, hold +35.0 ps worst | signoff-2, own script |
+| scan | chains by clock, at most 1,000 flops | 8 chains, 525 to 615 flops, 4,383 flops flushed | signoff-2, own script |
+| Liberty agreement | within 10 ps at SS, TT and FF | 8.7 ps at SS, 6.1 ps at TT, 4.8 ps at FF, worst offset | signoff-2, own script |
+| reset | no control output unknown after reset | none unknown | signoff-2, own script |
+| coverage | at least 90% of lines and branches | 96.6% of lines, 95.6% of branches | signoff-2 |
 
 
 ## Status
 
-The block is **not signed off**. The RTL, bench, constraints and flow are
-complete at full size, and the flow runs from a clean checkout to a routed
-database with no router violations, timing met in functional mode at SS
-and FF, and IR drop within its limit. The open items are listed with their
-figures in [signoff/pending](signoff/pending); the main ones are the
-shift-mode setup path through the test-mode reset bypass (the crossing
-bound now follows the mode), ten high-fanout pins over the slew limit
-that the flow's repair does not see, the 23.2 ps clock-to-request match
-of the feedthrough chains, and the Liberty agreement of the hand-off views.
-The first ECO stage on the routed database did not converge and was
-stopped (runs/eco.rst), so no final database, GDS or hand-off views came
-out of this pass, and the whole sign-off run, DRC and LVS among it, has not
-been run on a final layout yet.
+The block is **signed off**: the whole `make signoff` run, signoff-2, gave
+`SIGNOFF PASS pangani_wpc` in the functional and shift modes on the
+routed, finished block and its GDS, and every one of the project's own
+scripts and the four-state reset check passed. No item is pending
+([signoff/pending](signoff/pending) is empty). Route-2 needed no ECO: the
+scripted ECO stage ran on the routed database, found no setup, hold or
+design-rule miss with the extracted parasitics of each corner, and touched
+no net.
+
+The closest margins are setup +8.5 ps on the fabric clock at SS, hold
++6.4 ps at FF, the response feedthrough at 182.4 ps of its 200 ps, the
+clock insertion delay at 305.6 ps of its 350 ps, and the Liberty agreement
+at 8.7 ps of its 10 ps, each from signoff-2.
 
 The testbench (tb/pangani_wpc_tb.sv, with the reference model in
 model/wpc_ref_model.sv) has twelve runs, all passing on the RTL and on the
-synthesized and clock-tree netlists in the sign-off gate-level simulation.
+synthesized and final netlists in the sign-off gate-level simulation.
 Coverage and the mutation bars pass. Three drawn mutants survive, each
 checked by a directed probe and left because the specification does not
 define what it changes: a `WEIGHT_READ` wait two cycles shorter with the
@@ -76,8 +82,24 @@ fabric-side record of the compute reset, which only delays an internal flag
 by a cycle (`wpc_ahb.sv`, `crst_seen_last`), and `rdata_q` loaded in cycles
 where AHB-Lite leaves `HRDATA` undefined (`wpc_ahb.sv`, `read_pending`).
 
-RTL freeze is not declared yet.
+What the sign-off command left out, as its notes say: the RTL comparison
+and the netlist equivalence hold `scan_en` and `test_mode` at 0, and 24 of
+14,931 compare points of the RTL comparison (the zero counters of the
+lanes, `zero_count_s4`) rest on random simulation rather than a proof; the
+DRC deck ran on 49 of the die's 242 windows, and 25,591 markers in 19
+rules that stock blocks also break were not judged; the kit has no LVS
+deck, so LVS traced metal and vias to the cells' pins without extracting
+devices; the SRAMs are black boxes taken as their LEF pins. Shift mode is
+timed but not searched for crossings. The scan chains are flushed by the
+project's own script.
 
+## RTL freeze
+
+The RTL is frozen at commit 2b9c760 ("Keep the shadow weights across a
+fabric reset and apply a SWITCH whole"), the last change to `rtl/`. The
+full pass to GDS and the whole sign-off run called for no further RTL
+change. From here on, an RTL change needs a reason from a report, a review
+or a failing test, recorded in [runs/](runs/README.rst) with the change.
 
 ## Building
 
@@ -98,5 +120,8 @@ OpenROAD-flow-scripts.
 | `make bench-taps` | the bench at 12 and 16 taps, outside sign-off |
 
 `build/` may be a link to a cache folder. A stage reruns when the content
-of its inputs changes. The hand-off views (GDS, LEF, Liberty at SS, TT and
-FF, netlist, SPEF, SDC) are written to `build/pangani_wpc/views/`.
+of its inputs changes. The hand-off views (GDS, LEF, netlist, SDC, and SPEF
+and a late and an early Liberty view at SS, TT and FF) are written to
+`build/pangani_wpc/views/`; the SoC reads `pangani_wpc_<corner>.lib` with
+`read_liberty -max` and `pangani_wpc_<corner>_early.lib` with
+`read_liberty -min`, as the integration notes, section 10, describe.
