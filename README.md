@@ -91,7 +91,10 @@ rules that stock blocks also break were not judged; the kit has no LVS
 deck, so LVS traced metal and vias to the cells' pins without extracting
 devices; the SRAMs are black boxes taken as their LEF pins. Shift mode is
 timed but not searched for crossings. The scan chains are flushed by the
-project's own script.
+project's own script. The flow has no antenna repair: the kit's technology
+and cell LEFs carry no antenna rules or gate areas and the library has no
+diode cell, so there is nothing to repair against, and the sign-off
+command's antenna group is not applicable for the same reason.
 
 ## RTL freeze
 
