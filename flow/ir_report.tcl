@@ -73,6 +73,165 @@ if {[dict get $window close_edge] - [dict get $window open_edge] != [dict get $w
   fail "$window_file: the window does not span [dict get $window cycles] cycles"
 }
 
+set power_file $work/${block_name}_ir_power.tsv
+
+# ----------------------------------------------------------------------------
+# One rail
+# ----------------------------------------------------------------------------
+
+# A rail session reads only the LEFs and the database, and takes the power
+# of every instance from the file that the main session writes. With the
+# timing libraries loaded, PDNSim adds the STA power of an instance to the
+# power set for it, and takes the STA power of any instance whose power is
+# not set or is zero: on this block it so counted each SRAM's model power
+# twice (19.5 mV on VSS, where the same powers alone gave 12.1 mV).
+if {$rail ne ""} {
+  if {$rail ni {VDD VSS}} {
+    fail "RAIL must be VDD or VSS, not $rail"
+  }
+  read_kit_lefs
+  read_db $odb_file
+  set block [ord::get_db_block]
+
+  # set_layer_rc needs the units of a Liberty, so the resistances of the
+  # platform's setRC.tcl (kOhm per um of a wire at its layer's minimum
+  # width, kOhm per cut) go into the database as Ohm per square and per
+  # cut. The platform sets none for M8 and M9: they take the values of the
+  # extraction rules (rcx_patterns.rules, about 0.34 Ohm per square).
+  set stream [open $platform_dir/setRC.tcl]
+  set rc_text [read $stream]
+  close $stream
+  set layer_rc [dict create]
+  foreach {- kind layer value} [regexp -all -inline -line \
+      {^\s*set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $rc_text] {
+    dict set layer_rc $layer [list $kind $value]
+  }
+  dict set layer_rc M8 {layer 8.44656E-03}
+  dict set layer_rc M9 {layer 8.89465E-03}
+  set tech [ord::get_db_tech]
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    if {![dict exists $layer_rc $layer]} {
+      fail "$rail: $platform_dir/setRC.tcl gives no resistance for $layer"
+    }
+    lassign [dict get $layer_rc $layer] kind value
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL" || ![string is double -strict $value]} {
+      fail "$rail: cannot set the resistance of $layer to '$value'"
+    }
+    if {$kind eq "layer"} {
+      $tech_layer setResistance [expr {1000.0 * $value * [microns [$tech_layer getWidth]]}]
+    } else {
+      $tech_layer setResistance [expr {1000.0 * $value}]
+    }
+  }
+
+  set_pdnsim_net_voltage -net VDD -voltage $supply
+  set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+  if {![file isfile $power_file]} {
+    fail "$rail: no power file $power_file"
+  }
+  set macro_names [dict create]
+  set set_count 0
+  set set_total 0.0
+  set stream [open $power_file]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 3} {
+      fail "$rail: unreadable line in $power_file: $line"
+    }
+    lassign $fields name kind watts
+    if {![string is double -strict $watts] || $watts < 0.0} {
+      fail "$rail: bad power '$watts' for $name in $power_file"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "$rail: $name of the power file is not in the database"
+    }
+    if {$kind eq "macro"} {
+      dict set macro_names $name 1
+    }
+    if {$watts > 0.0} {
+      set_pdnsim_inst_power -inst $name -power $watts
+      set set_total [expr {$set_total + $watts}]
+    }
+    incr set_count
+  }
+  close $stream
+  if {$set_count != [llength [$block getInsts]]} {
+    fail "$rail: the power file gives $set_count instances, the database has [llength [$block getInsts]]"
+  }
+  if {[dict size $macro_names] != 8} {
+    fail "$rail: the power file names [dict size $macro_names] SRAM macros, not 8"
+  }
+
+  set voltage_file $work/${block_name}_ir_$rail.csv
+  file delete -force $voltage_file
+  utl::teeStringBegin
+  analyze_power_grid -net $rail -voltage_file $voltage_file -error_file $work/${block_name}_ir_$rail.err
+  set log [utl::teeStringEnd]
+
+  set psm [dict create]
+  foreach {key pattern} {
+    total_power   {Total power\s*:\s*(\S+) W}
+    worst_voltage {Worstcase voltage\s*:\s*(\S+) V}
+    average_drop  {Average IR drop\s*:\s*(\S+) V}
+    worst_drop    {Worstcase IR drop\s*:\s*(\S+) V}
+  } {
+    if {![regexp $pattern $log - value] || ![string is double -strict $value]} {
+      fail "$rail: no '$key' in the analyze_power_grid report"
+    }
+    dict set psm $key $value
+  }
+  if {abs([dict get $psm total_power] - $set_total) > 0.01 * $set_total} {
+    fail [format "%s: PDNSim solved %.4g W, the power file gives %.4g W" $rail [dict get $psm total_power] $set_total]
+  }
+  if {![file isfile $voltage_file] || [file size $voltage_file] == 0} {
+    fail "$rail: analyze_power_grid wrote no voltage file"
+  }
+
+  # Worst pin, and the mean over the cell rows. The file gives every
+  # instance one row, on M1 even for the SRAMs.
+  set stream [open $voltage_file]
+  gets $stream header
+  if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+    fail "$rail: unexpected voltage file header '$header'"
+  }
+  set worst {-1}
+  set row_sum 0.0
+  set row_count 0
+  set macro_worst {-1}
+  set cell_worst {-1}
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] inst terminal layer x y voltage
+    set drop [expr {$rail eq "VDD" ? $supply - $voltage : $voltage}]
+    if {$drop > [lindex $worst 0]} {
+      set worst [list $drop $inst $layer $x $y]
+    }
+    if {[dict exists $macro_names $inst]} {
+      if {$drop > [lindex $macro_worst 0]} {
+        set macro_worst [list $drop $inst $layer $x $y]
+      }
+    } else {
+      set row_sum [expr {$row_sum + $drop}]
+      incr row_count
+      if {$drop > [lindex $cell_worst 0]} {
+        set cell_worst [list $drop $inst $layer $x $y]
+      }
+    }
+  }
+  close $stream
+  if {$row_count == 0 || [llength $cell_worst] < 5 || [llength $macro_worst] < 5} {
+    fail "$rail: the voltage file holds no cell row or macro pin"
+  }
+
+  set stream [open $work/${block_name}_ir_$rail.result w]
+  puts $stream [list psm $psm worst $worst macro_worst $macro_worst cell_worst $cell_worst \
+                  row_mean [expr {$row_sum / $row_count}] row_count $row_count voltage_file $voltage_file]
+  close $stream
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Libraries, database and parasitics at TT
 # ----------------------------------------------------------------------------
@@ -121,6 +280,7 @@ set scene [sta::cmd_scene]
 set macros {}
 set macro_model 0.0
 set macro_total 0.0
+set macro_power [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_added $master]} {
@@ -129,7 +289,7 @@ foreach inst [$block getInsts] {
     set power [expr {$model + [dict get $macro_added $master]}]
     set macro_model [expr {$macro_model + $model}]
     set macro_total [expr {$macro_total + $power}]
-    set_pdnsim_inst_power -inst [$inst getName] -power $power
+    dict set macro_power [$inst getName] $power
   }
 }
 if {[llength $macros] != 8} {
@@ -137,93 +297,24 @@ if {[llength $macros] != 8} {
 }
 
 # ----------------------------------------------------------------------------
-# One rail
+# Power of every instance
 # ----------------------------------------------------------------------------
 
-# A rail session ends here and leaves its figures in a Tcl file for the
-# main session.
-if {$rail ne ""} {
-  if {$rail ni {VDD VSS}} {
-    fail "RAIL must be VDD or VSS, not $rail"
+# The rail sessions take these powers as they are: STA power with the
+# workload activity for the standard cells, the figure above for the SRAMs.
+set stream [open $power_file w]
+set file_cells 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $macro_power $name]} {
+    puts $stream "$name\tmacro\t[dict get $macro_power $name]"
+  } else {
+    set watts [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]
+    set file_cells [expr {$file_cells + $watts}]
+    puts $stream "$name\tcell\t$watts"
   }
-
-  # The platform sets no resistance for M8 and M9. They take the values of
-  # the extraction rules (rcx_patterns.rules, kOhm per um at the 40 nm
-  # minimum width, about 0.34 Ohm per square).
-  source $platform_dir/setRC.tcl
-  set_layer_rc -layer M8 -resistance 8.44656E-03
-  set_layer_rc -layer M9 -resistance 8.89465E-03
-
-  set_pdnsim_net_voltage -net VDD -voltage $supply
-  set_pdnsim_net_voltage -net VSS -voltage 0.0
-
-  set voltage_file $work/${block_name}_ir_$rail.csv
-  file delete -force $voltage_file
-  utl::teeStringBegin
-  analyze_power_grid -net $rail -voltage_file $voltage_file -error_file $work/${block_name}_ir_$rail.err
-  set log [utl::teeStringEnd]
-
-  set psm [dict create]
-  foreach {key pattern} {
-    total_power   {Total power\s*:\s*(\S+) W}
-    worst_voltage {Worstcase voltage\s*:\s*(\S+) V}
-    average_drop  {Average IR drop\s*:\s*(\S+) V}
-    worst_drop    {Worstcase IR drop\s*:\s*(\S+) V}
-  } {
-    if {![regexp $pattern $log - value] || ![string is double -strict $value]} {
-      fail "$rail: no '$key' in the analyze_power_grid report"
-    }
-    dict set psm $key $value
-  }
-  if {![file isfile $voltage_file] || [file size $voltage_file] == 0} {
-    fail "$rail: analyze_power_grid wrote no voltage file"
-  }
-
-  # Worst pin, and the mean over the cell rows. The file gives every
-  # instance one row, on M1 even for the SRAMs.
-  set macro_names [dict create]
-  foreach inst $macros {
-    dict set macro_names [$inst getName] 1
-  }
-  set stream [open $voltage_file]
-  gets $stream header
-  if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
-    fail "$rail: unexpected voltage file header '$header'"
-  }
-  set worst {-1}
-  set row_sum 0.0
-  set row_count 0
-  set macro_worst {-1}
-  set cell_worst {-1}
-  while {[gets $stream line] >= 0} {
-    lassign [split $line ,] inst terminal layer x y voltage
-    set drop [expr {$rail eq "VDD" ? $supply - $voltage : $voltage}]
-    if {$drop > [lindex $worst 0]} {
-      set worst [list $drop $inst $layer $x $y]
-    }
-    if {[dict exists $macro_names $inst]} {
-      if {$drop > [lindex $macro_worst 0]} {
-        set macro_worst [list $drop $inst $layer $x $y]
-      }
-    } else {
-      set row_sum [expr {$row_sum + $drop}]
-      incr row_count
-      if {$drop > [lindex $cell_worst 0]} {
-        set cell_worst [list $drop $inst $layer $x $y]
-      }
-    }
-  }
-  close $stream
-  if {$row_count == 0 || [llength $cell_worst] < 5 || [llength $macro_worst] < 5} {
-    fail "$rail: the voltage file holds no cell row or macro pin"
-  }
-
-  set stream [open $work/${block_name}_ir_$rail.result w]
-  puts $stream [list psm $psm worst $worst macro_worst $macro_worst cell_worst $cell_worst \
-                  row_mean [expr {$row_sum / $row_count}] row_count $row_count voltage_file $voltage_file]
-  close $stream
-  exit
 }
+close $stream
 
 # ----------------------------------------------------------------------------
 # Rail sessions
@@ -266,6 +357,9 @@ foreach {name offset} {Sequential 4 Combinational 8 Clock 12} {
 set total [expr {$cell_power + $macro_total}]
 if {$cell_power <= 0.0} {
   fail "STA gives no power for the standard cells"
+}
+if {abs($file_cells - $cell_power) > 0.001 * $cell_power} {
+  fail [format "the instance powers of the cells add up to %.4g W, the design's to %.4g W" $file_cells $cell_power]
 }
 
 # Block supply pins
@@ -407,8 +501,10 @@ puts $stream ""
 
 puts $stream "## 2 Static IR drop"
 puts $stream ""
-puts $stream "Each rail was solved in its own OpenROAD session (PDNSim). The drop is taken from the block's"
-puts $stream "M9 pins to every instance supply pin, so the SoC mesh above the pins is taken as ideal."
+puts $stream "Each rail was solved in its own OpenROAD session (PDNSim) that read only the LEFs and the"
+puts $stream "database and set the power of every instance from section 1, because with timing libraries"
+puts $stream "loaded PDNSim adds its own STA power to the power set for an instance. The drop is taken from"
+puts $stream "the block's M9 pins to every instance supply pin, so the SoC mesh above the pins is taken as ideal."
 puts $stream ""
 puts $stream [format "%-6s %10s %8s %-28s %10s %10s %10s %10s" Rail "Worst (mV)" "% of 0.7" "Worst place (x, y um, layer)" \
                 "Cells (mV)" "Macros (mV)" "Rows (mV)" "Mean (mV)"]
@@ -453,8 +549,9 @@ foreach source $sources {
   puts $stream [format "%-4d %-6s %-5s %10.3f %10.3f %10.3f %10.3f" [incr number] $net $layer $x0 $y0 $x1 $y1]
 }
 puts $stream ""
-puts $stream "M1 to M7 and the vias take the platform's setRC.tcl. The platform gives M8 and M9 no"
-puts $stream "resistance, so they were set from rcx_patterns.rules as below."
+puts $stream "M1 to M7 and the vias take the platform's setRC.tcl, set in the database as Ohm per square"
+puts $stream "at each layer's minimum width and Ohm per cut. The platform gives M8 and M9 no resistance,"
+puts $stream "so they were set from rcx_patterns.rules as below."
 puts $stream ""
 puts $stream [format "%-6s %22s %16s" Layer "set_layer_rc (kOhm/um)" "Ohm per square"]
 set tech [ord::get_db_tech]
