@@ -144,9 +144,12 @@ bench-taps:
 
 # The whole sign-off run, then the project's own scripts for the targets
 # that the command does not measure. Both run even when the first fails.
+# A release run gives SIGNOFF_ARGS=--release, the command's release bars,
+# under which any open item fails.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds $(VIEWS)/MANIFEST
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own || status=1; \
 	scripts/reset_xcheck.sh || status=1; \
 	exit $$status
