@@ -168,7 +168,7 @@ The SoC balances its clock to the two instances with the insertion delay
 of each tree, from the clock pin to the clock pins of the registers and
 SRAMs. The table below gives the earliest and latest sink at each corner,
 with the routed parasitics of the final block, as the project's own check
-``insertion_delay`` measured them in the release run (release-1). The SRAM clock pins are timed with the
+``insertion_delay`` measured them in the release run (release-3). The SRAM clock pins are timed with the
 macros' typical-only models at every corner, so their arrivals rest on an
 estimate.
 
@@ -405,20 +405,23 @@ rail by rail on the same basis and shows where the worst drop lies. It
 names the database and run that it came from, and the sign-off command's
 figures above remain the signed-off ones.
 
-The IR report of the release run reads more than the sign-off command, as
-the table below shows. Its worst points are the supply nodes of two lane
-table SRAMs, where each macro's whole estimated current (8.5 mW) is taken,
-and its standard cells draw 25.5 mW against the 20.2 mW of the sign-off
-command, because its activity comes from a zero-delay gate-level
-simulation of 2,048 cycles. The cause of the remaining difference has not
-been settled. The SoC team should plan its grid with the larger figures
-until it is.
+The IR report of the release run agrees with the sign-off command within
+0.3 mV, as the table below shows. Its worst points are the supply nodes
+of two lane table SRAMs, where each macro's whole estimated current
+(8.5 mW) is taken. Its standard cells draw 25.5 mW against the 20.2 mW of
+the sign-off command, because its activity comes from a zero-delay
+gate-level simulation of 2,048 cycles, and it still reads slightly less.
+It gives M8 and M9 0.34 and 0.36 ohm a square where the sign-off command
+gives 0.401, which may account for that; this was not tried. The IR report of release 1.0 read 18.7 mV and
+19.5 mV, because its solver session counted each SRAM's model power
+twice; release 1.0.1 corrected it (the run records, release-2 and
+release-3).
 
 ======  ===================  =====================  ======================
 Rail    Sign-off command     IR report, worst       IR report, worst cell
 ======  ===================  =====================  ======================
-VDD     12.0 mV (1.71%)      18.7 mV (2.67%), SRAM  13.1 mV (1.87%)
-VSS     12.4 mV (1.77%)      19.5 mV (2.79%), SRAM  13.9 mV (1.98%)
+VDD     12.0 mV (1.71%)      11.8 mV (1.68%), SRAM  9.1 mV (1.30%)
+VSS     12.4 mV (1.77%)      12.2 mV (1.74%), SRAM  9.5 mV (1.35%)
 ======  ===================  =====================  ======================
 
 9. Scan
@@ -532,7 +535,10 @@ gate-level simulation of the final netlist over 2,048 cycles of the
 testbench's workload run, so glitch power is not in it. The SRAMs take
 their model power plus the specification's figures, and the block's M9
 straps are the sources, with the SoC mesh above them taken as ideal.
-It lists the worst drop of each rail with its place, and marks the figures
+Each rail is solved from a file of every instance's power, in a session
+that reads only the LEFs and the database, because with timing libraries
+loaded the solver adds its own power estimate to the power that it is
+given. It lists the worst drop of each rail with its place, and marks the figures
 that rest on the SRAM estimates. It is a view for integration with no pass
 or fail of its own. The drop maps of the release run are committed beside
 the run records.

@@ -45,6 +45,18 @@ eco-4      router reread,    20     -          -         -          -          -
            stopped
 release-1  sign-off, from    20     +30.3      +10.4     0          +10.1      0         0      7,211       release_1.rst
            empty, resumed
+signoff-6  sign-off,         20     +30.3      +10.4     0          +10.1      0         0      7,211       release_2.rst
+           --release
+eco-5      router reread,    20     -          -         -          -          -         0      7,210       release_2.rst
+           rules off
+eco-6      ECO trial,        20     +35.1      +10.4     0          +7.2       0         0      7,211       release_2.rst
+           incremental
+release-2  sign-off, from    20     +30.3      +10.4     0          +10.1      0         0      7,211       release_2.rst
+           empty, v1.0
+signoff-7  sign-off,         20     +30.3      +10.4     0          +10.1      0         0      7,211       release_2.rst
+           --release
+release-3  sign-off, from    20     +30.3      +10.4     0          +10.1      0         0      7,211       release_2.rst
+           empty, v1.0.1
 =========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
 
 The TNS of grt-1 is that of the path delay group, all of it on the request
@@ -62,5 +74,11 @@ their hold is the sign-off command's worst over both modes and all
 corners. eco-3 ran the ECO stage with a 10 ps hold margin on the routed
 block of route-3, eco-4 ran the router on that block with no change, and
 its DRC figure is the router's count after its first iteration. release-1
-is ``make signoff`` from a fresh clone, resumed once at the IR view. The
-commit of each run is in its record.
+is ``make signoff`` from a fresh clone, resumed once at the IR view.
+signoff-6 and signoff-7 are the sign-off command with its release bars on
+the builds of release-1 and release-2. eco-5 ran the router on the routed
+block of release-1 with the clock nets' non-default rules taken off, and
+eco-6 the ECO stage with the rules off and only the touched nets rerouted;
+its slack and hold are those of its stage report, as the sign-off command
+was not run on it. release-2 and release-3 are ``make signoff`` from a
+fresh clone, uninterrupted. The commit of each run is in its record.

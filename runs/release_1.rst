@@ -179,7 +179,12 @@ solve gave 8.1 mV, at the same place and with 25.5 mW of cells, so 11.4 mV
 of the 19.5 mV comes from the 61.3 mW of SRAM estimates taken at the
 macros' supply nodes, in the grid between the table macros. How the
 sign-off command spreads the same SRAM power was not examined, and what
-makes up the difference was not found. The sign-off command's
+makes up the difference was not found.
+
+*Later finding* (runs/release_2.rst): the solver session of this IR view
+counted each SRAM's model power twice, and its check with the SRAM power
+set to zero solved the SRAMs' model power alone, so the 11.4 mV given to
+the SRAM estimates above is wrong. The view was fixed in commit 62baa52. The sign-off command's
 figure is the signed-off one, and the integration notes give both.
 
 What was not run

@@ -312,3 +312,17 @@ with the lock checked on its own in the same clone, and every own script
 and the reset check passed. Its figures differ from signoff-5 mainly in
 hold, which the ECO's 10 ps margin raised to +10.1 ps at FF. The table in
 runs/release_1.rst compares them.
+
+release-2 and release-3: uninterrupted release runs
+===================================================
+
+release-2 is ``make signoff`` from a fresh clone of commit 3bec219 (tag
+``v1.0``) and release-3 the same at commit d31e9d7 (tag ``v1.0.1``) with
+the command's release bars (``SIGNOFF_ARGS=--release``), each from an
+empty build folder and without a stop (runs/release_2.rst). Both gave
+``SIGNOFF PASS pangani_wpc: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with the lock compared within the run, and
+every own script and the reset check passed. Their figures equal those of
+release-1. ``signoff run --release`` on the builds of release-1 and
+release-2 (signoff-6 and signoff-7) gave the same verdict. The two
+releases differ only in the IR view, which release-3 solves correctly.

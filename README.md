@@ -14,7 +14,7 @@ abut north-south.
 
 ![Cells by unit](runs/pangani_wpc_units.png)
 
-The pictures are of the release run release-1 (commit 3bec219), drawn by
+The pictures are of the release run release-3 (commit d31e9d7), drawn by
 `make pictures`: the routed block with its signal wires by layer and the
 clock nets on top, and every cell in the colour of its unit.
 
@@ -28,41 +28,40 @@ in [runs/](runs/README.rst).
 
 The table below gives each target of the specification against the
 measured figure, with the run that measured it and the commit whose files
-that run used. `release-1` is `make signoff` from a fresh clone with an
-empty build folder at 8 threads, built at commit 165656b and resumed once
-at commit 3bec219 after its IR view failed
-([runs/release_1.rst](runs/release_1.rst)): the sign-off command's
-figures, the project's own scripts for what that command does not measure,
-and the stage reports of the same build. Commit 3bec219 changed only the
-drop-map script, so every figure below comes from files that are the same
-at both commits. SRAM timing and power rest on the kit's typical-only fake
-views and are estimates.
+that run used. `release-3` is `make signoff THREADS=8
+SIGNOFF_ARGS=--release` from a fresh clone with an empty build folder at
+commit d31e9d7, run through without a stop
+([runs/release_2.rst](runs/release_2.rst)): the sign-off command's
+figures under its release bars, the project's own scripts for what that
+command does not measure, and the stage reports of the same build. SRAM
+timing and power rest on the kit's typical-only fake views and are
+estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| throughput | 4.0 Gb/s | 4.000 Gb/s | release-1, bench | 3bec219 |
-| latency, write data to code | constant, at most 7 cycles | 6 cycles, constant | release-1, bench | 3bec219 |
-| cells | about 50,000 (T 12 to 20) | 48,567 synthesized at T = 20, 51,807 placed and routed | release-1 | 3bec219 |
-| compute clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +30.3 ps | release-1, stage report | 3bec219 |
-| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +10.4 ps | release-1, stage report | 3bec219 |
-| setup, functional and shift modes, SS to FF | met | +10.4 ps worst (`n_hreadyout` to `s_hreadyout`, SS) | release-1 | 3bec219 |
-| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +10.1 ps worst (skid buffer into the ring write data, FF) | release-1 | 3bec219 |
-| clock insertion delay | at most 350 ps | 300.6 ps cclk, 261.4 ps hclk, latest sink at SS | release-1, own script | 3bec219 |
-| feedthrough | at most 200 ps each way | 180.6 ps worst (southward) at SS | release-1, own script | 3bec219 |
-| clock-to-request match | within 20 ps at SS and FF | 16.5 ps at SS, 9.2 ps at FF | release-1, own script | 3bec219 |
-| SLVT share | at most 25% | 7.7% | release-1, own script | 3bec219 |
-| utilization | 54% | 53.96% (cells, taps and macros over the core) | release-1, own script | 3bec219 |
-| die area (goal at RTL freeze) | at most 22,200 um2 | 22,175.6 um2 | release-1 | 3bec219 |
-| outline | about 2:1, long side east-west | die 209.52 x 105.84 um, core 205.2 x 101.52 um (2.02) | release-1 | 3bec219 |
-| static IR drop | at most 2% per rail | 1.77% (VSS), 1.71% (VDD); estimate: SRAM power from the specification's figures | release-1 | 3bec219 |
-| power, sustained workload at TT | - | 81.5 mW, of which 61.3 mW SRAM estimates | release-1 | 3bec219 |
-| routing | signals M1-M7, power M8-M9 | 0 router and 0 judged DRC violations, signals on M2-M7 | release-1 | 3bec219 |
-| pins | sides, layers, north twins aligned | 0 faults in 336 ports, 90 twins | release-1, own script | 3bec219 |
-| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +544.0 ps, hold +36.3 ps worst | release-1, own script | 3bec219 |
-| scan | chains by clock, at most 1,000 flops | 8 chains, 4,383 flops flushed | release-1, own script | 3bec219 |
-| Liberty agreement | within 10 ps at SS, TT and FF | 8.1 ps at SS, 6.4 ps at TT, 5.3 ps at FF, worst offset | release-1, own script | 3bec219 |
-| reset | no control output unknown after reset | none unknown | release-1, own script | 3bec219 |
-| coverage | at least 90% of lines and branches | 96.6% of lines, 95.6% of branches | release-1 | 3bec219 |
+| throughput | 4.0 Gb/s | 4.000 Gb/s | release-3, bench | d31e9d7 |
+| latency, write data to code | constant, at most 7 cycles | 6 cycles, constant | release-3, bench | d31e9d7 |
+| cells | about 50,000 (T 12 to 20) | 48,567 synthesized at T = 20, 51,807 placed and routed | release-3 | d31e9d7 |
+| compute clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +30.3 ps | release-3, stage report | d31e9d7 |
+| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +10.4 ps | release-3, stage report | d31e9d7 |
+| setup, functional and shift modes, SS to FF | met | +10.4 ps worst (`n_hreadyout` to `s_hreadyout`, SS) | release-3 | d31e9d7 |
+| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +10.1 ps worst (skid buffer into the ring write data, FF) | release-3 | d31e9d7 |
+| clock insertion delay | at most 350 ps | 300.6 ps cclk, 261.4 ps hclk, latest sink at SS | release-3, own script | d31e9d7 |
+| feedthrough | at most 200 ps each way | 180.6 ps worst (southward) at SS | release-3, own script | d31e9d7 |
+| clock-to-request match | within 20 ps at SS and FF | 16.5 ps at SS, 9.2 ps at FF | release-3, own script | d31e9d7 |
+| SLVT share | at most 25% | 7.7% | release-3, own script | d31e9d7 |
+| utilization | 54% | 53.96% (cells, taps and macros over the core) | release-3, own script | d31e9d7 |
+| die area (goal at RTL freeze) | at most 22,200 um2 | 22,175.6 um2 | release-3 | d31e9d7 |
+| outline | about 2:1, long side east-west | die 209.52 x 105.84 um, core 205.2 x 101.52 um (2.02) | release-3 | d31e9d7 |
+| static IR drop | at most 2% per rail | 1.77% (VSS), 1.71% (VDD); estimate: SRAM power from the specification's figures | release-3 | d31e9d7 |
+| power, sustained workload at TT | - | 81.5 mW, of which 61.3 mW SRAM estimates | release-3 | d31e9d7 |
+| routing | signals M1-M7, power M8-M9 | 0 router and 0 judged DRC violations, signals on M2-M7 | release-3 | d31e9d7 |
+| pins | sides, layers, north twins aligned | 0 faults in 336 ports, 90 twins | release-3, own script | d31e9d7 |
+| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +544.0 ps, hold +36.3 ps worst | release-3, own script | d31e9d7 |
+| scan | chains by clock, at most 1,000 flops | 8 chains, 4,383 flops flushed | release-3, own script | d31e9d7 |
+| Liberty agreement | within 10 ps at SS, TT and FF | 8.1 ps at SS, 6.4 ps at TT, 5.3 ps at FF, worst offset | release-3, own script | d31e9d7 |
+| reset | no control output unknown after reset | none unknown | release-3, own script | d31e9d7 |
+| coverage | at least 90% of lines and branches | 96.6% of lines, 95.6% of branches | release-3 | d31e9d7 |
 
 The figures of the first outline (die 211.68 x 108.00 um, 52.3%), which
 missed the die area goal, are in [runs/signoff.rst](runs/signoff.rst):
@@ -70,42 +69,39 @@ run signoff-2, at commit 0e408fe, on the build of route-2.
 
 ## Status
 
-The block is **signed off** and released as 1.0. The release run
-release-1 gave `SIGNOFF PASS pangani_wpc: 28 passed` in the functional and
-shift modes on the routed, finished block and its GDS, with the die area
-goal met and the record of runs/signoff.csv judged, and every one of the
-project's own scripts and the four-state reset check passed. No item is
-pending ([signoff/pending](signoff/pending) is empty). The clone of the
-release run lay outside the project's working folder, so the sign-off
-command found no locked limits beside it and marked the lock check not
-applicable; `signoff run --only lock` in the same clone, with the locked
-limits reachable, passed.
+The block is **signed off** and released as 1.0.1. The release run
+release-3 gave `SIGNOFF PASS pangani_wpc: 29 passed` under the sign-off
+command's release bars (`--release`, under which any open item fails), in
+the functional and shift modes on the routed, finished block and its GDS,
+with the locked limits compared, the die area goal met and the record of
+runs/signoff.csv judged, and every one of the project's own scripts and
+the four-state reset check passed. No item is pending
+([signoff/pending](signoff/pending) is empty). Release 1.0 has its own
+uninterrupted run, release-2, with the same sign-off result; its IR view
+was wrong (below).
 
 Open, or thinner than the targets:
 
-- release-1 is not a single uninterrupted run: it stopped at the IR view
-  (a fault of the drop-map script, fixed in 3bec219) and was resumed on
-  its own build folder, where only the IR view and the manifest were built
-  again. A second run from a fresh clone of 3bec219 (release-2) was stopped
-  unfinished in its detailed route.
-- The project's own IR report reads more than the sign-off command:
-  18.7 mV (2.67%) on VDD and 19.5 mV (2.79%) on VSS at the supply nodes of
-  two lane table SRAMs, and 13.1 and 13.9 mV at the worst standard cell,
-  against the command's 12.0 and 12.4 mV. Its cells draw 5.3 mW more on
-  the activity of its own gate-level simulation; the rest of the
-  difference is not explained. The sign-off figure is the signed-off one,
-  and the integration notes, section 8, give both
-  ([runs/release_1.rst](runs/release_1.rst)).
+- The IR report of release 1.0 read 18.7 mV (VDD) and 19.5 mV (VSS),
+  because its solver session, with the timing libraries loaded, added
+  PDNSim's own power estimate to the power set for each instance and so
+  counted each SRAM's model power twice. Release 1.0.1 solves each rail
+  from a file of every instance's power with only the LEFs and the
+  database loaded, and reads 11.8 mV and 12.2 mV, against the
+  sign-off command's 12.0 and 12.4 mV
+  ([runs/release_2.rst](runs/release_2.rst)). Release 1.0's views should
+  not be used for IR.
 - Fabric clock setup +10.4 ps at SS, on the response feedthrough
   (`n_hreadyout` to `s_hreadyout`, 189.6 of its 200 ps), and the Liberty
   agreement at 8.1 of its 10 ps.
-- The ECO stage reroutes the whole block after any change. The cause of
-  the spacing faults of an incremental reroute is now found: the router,
-  given back the routed block with no change at all, reports 817 M1 and M2
-  spacing markers, every one on a clock net that carries one of the tree
-  builder's 165 non-default rules, 768 of them against a supply rail
-  ([runs/release_1.rst](runs/release_1.rst), eco-4). A fix (taking the
-  rules off, or rerouting those nets as well) was not tried.
+- The ECO stage reroutes the whole block after any change. The spacing
+  faults of an incremental reroute come from the tree builder's
+  non-default rules on 336 clock nets (eco-4: 817 markers on a reread
+  block with no change). With the rules taken off, the reread block gave
+  0 markers (eco-5), and an incremental ECO routed clean in half the
+  router's time, but the hold path that it repaired lost 3 ps in the
+  reroute and ended at +7.2 ps, under the 10 ps margin (eco-6,
+  [runs/release_2.rst](runs/release_2.rst)). The full reroute stays.
 - Placement does not keep the four lanes in the stripes of the
   specification, section 8.2: their cells mix over the east of the core
   (runs/pangani_wpc_units.png). Macros and pins stand as planned.
@@ -135,7 +131,7 @@ and cell LEFs carry no antenna rules or gate areas and the library has no
 diode cell, so there is nothing to repair against, and the sign-off
 command's antenna group is not applicable for the same reason. The
 router's own checker, run alone, marks 485 places on the routed block of
-release-1, the same before and after fill and all on the edges of its
+release-3, the same before and after fill and all on the edges of its
 3.99 um tiles, while the router ended with none; the finishing stage stops
 on any other marker (runs/route_3.rst).
 
@@ -161,7 +157,7 @@ OpenROAD-flow-scripts.
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | the flow through detailed placement, the floorplan check and its bad case, `signoff run --only lock,design,bench,mutants,coverage` and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | the flow stage by stage into `build/pangani_wpc/`, one database per stage |
-| `make signoff` | the block from a clean checkout to GDS and views, the whole `signoff run`, the project's own scripts (`make check-own`) and the four-state reset check |
+| `make signoff` | the block from a clean checkout to GDS and views, the whole `signoff run`, the project's own scripts (`make check-own`) and the four-state reset check; `SIGNOFF_ARGS=--release` applies the command's release bars |
 | `make pictures` | the unit and routed pictures of the final block into `runs/` |
 | `make check-own-bad` | each own script on its bad input, where it must fail |
 | `make bench-taps` | the bench at 12 and 16 taps, outside sign-off |
@@ -169,8 +165,10 @@ OpenROAD-flow-scripts.
 `build/` may be a link to a cache folder. A stage reruns when the content
 of its inputs changes. The flow runs at 8 threads (`THREADS`) and the
 detailed router at a fixed 8 (`ROUTE_THREADS` in flow/backend.mk), so that
-a rebuild repeats the recorded runs: release-1 gave the stage figures and
-router counts of route-3 and of the ECO trial eco-3.
+a rebuild repeats the recorded runs: release-1, release-2 and release-3
+gave the stage figures and router counts of route-3 and of the ECO trial
+eco-3, and release-2 the same final DEF and netlist as release-1, byte for
+byte.
 
 ## Hand-off views
 
@@ -188,11 +186,24 @@ database into `build/pangani_wpc/views/`. The integration notes, section
 | `pangani_wpc_ir.rpt` | TT, func | static IR drop of each rail, with the drop maps `runs/pangani_wpc_ir_VDD.png` and `runs/pangani_wpc_ir_VSS.png` |
 | `MANIFEST` | - | every view with its corner or mode and checksum |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 3bec219, tagged `v1.0`. Its run is release-1
-([runs/release_1.rst](runs/release_1.rst)): `make signoff THREADS=8` from a
-fresh clone with an empty build folder, begun at commit 165656b and
-resumed at 3bec219 after the IR view of the first commit failed. The two
-commits differ only in `flow/ir_map.py`. The run gave SIGNOFF PASS with
-every own script passing, and its views are the hand-off set.
+Release 1.0.1 is commit d31e9d7, tagged `v1.0.1`. Its run is release-3
+([runs/release_2.rst](runs/release_2.rst)): `make signoff THREADS=8
+SIGNOFF_ARGS=--release` from a fresh clone with an empty build folder, run
+through without a stop. It gave SIGNOFF PASS under the release bars with
+every own script passing, and its views are the hand-off set. Its flow
+differs from that of 1.0 in the IR view, whose solve it corrects, and in
+the Makefile's `SIGNOFF_ARGS`. The other views of the two release runs
+differ only in the date line of the SPEF, the database checksum that the
+pin order names, and about 1,200 bytes of the GDS (its header dates among
+them, the rest not examined); the DEF and netlist are the same byte for
+byte.
+
+Release 1.0 is commit 3bec219, tagged `v1.0`. Its runs are release-1
+([runs/release_1.rst](runs/release_1.rst)), begun at commit 165656b and
+resumed at 3bec219 after its IR view failed, and release-2
+([runs/release_2.rst](runs/release_2.rst)), `make signoff THREADS=8` from
+a fresh clone of 3bec219 run through without a stop. Both gave SIGNOFF
+PASS with every own script passing. Its IR report overstates the drop and
+is replaced by that of 1.0.1.
