@@ -161,6 +161,20 @@ requires. The first word and the first transfer taken after each release
 are given in the interface specification, sections 9.1 and 9.2, and the
 state after each reset alone in section 9.3.
 
+A fabric reset alone (``s_hresetn`` with ``crst_n`` high) can leave
+``STATUS.ready`` low, and every ``CMD`` write refused, until the next
+compute reset, when the period of ``s_hclk`` is more than about 2.6 times
+that of ``cclk``: the compute end of the command link re-arms before the
+fabric end has seen it disarmed. The testbench's ``fabric_reset`` run
+passes at 1.0 GHz with ``s_hclk`` at 385 and 400 MHz and fails at 1.0 GHz
+with 370 MHz or less, and at 909 ps with 400 MHz (runs/grade_1100.rst,
+"The fabric-reset fault"). Until the RTL is fixed, keep ``s_hclk`` at no
+less than 0.385 times ``cclk`` (385 MHz at 1.0 GHz) whenever the fabric
+reset may be asserted alone. A compute reset, which clears the link and
+disarms the compute end, is expected to recover it, since the fabric end
+then counts its settling from the start of that reset; this follows from
+the RTL and was not simulated.
+
 5.1 Clock insertion delay
 -------------------------
 
@@ -561,7 +575,64 @@ above 1.0 GHz, up to 1.1 GHz   the grade, once signed off
 =============================  ==========================================
 
 The grade is not signed off at this revision (the README, section "The
-1.1 GHz grade"): no release run of it has ended, so its insertion delays,
-power, IR drop and Liberty load ranges are not given here. Its functional
-constraints differ from the 1.0 GHz block's in one bound, that of
-``scan_en`` into ``hclk``, which counts from the launching edge.
+1.1 GHz grade"): its release run, release-g4 at commit 4c01310, failed the
+port skew of ``cclk`` by 0.35 ps and the gate-level ``fabric_reset``
+runs, the fault of section 5, which at 909 ps appears with ``s_hclk`` at
+400 MHz. Its views are complete and their figures are below, from that
+run, for planning; they are not signed off. Its functional constraints
+differ from the 1.0 GHz block's in one bound, that of ``scan_en`` into
+``hclk``, which counts from the launching edge.
+
+The clock insertion delay of the grade, earliest and latest sink, with
+the routed parasitics, by the project's own check ``insertion_delay``:
+
+======  ==============================  ==========  ==========
+Corner  Clock and sinks                 Earliest    Latest
+======  ==============================  ==========  ==========
+SS      ``cclk``, 3,160 registers       231.0 ps    309.2 ps
+SS      ``cclk``, 12 SRAM pins          245.2 ps    317.7 ps
+SS      ``s_hclk``, 1,240 registers     210.1 ps    259.6 ps
+TT      ``cclk``, 3,160 registers       177.3 ps    251.2 ps
+TT      ``cclk``, 12 SRAM pins          190.2 ps    256.3 ps
+TT      ``s_hclk``, 1,240 registers     158.9 ps    197.2 ps
+FF      ``cclk``, 3,160 registers       147.6 ps    220.2 ps
+FF      ``cclk``, 12 SRAM pins          159.9 ps    223.1 ps
+FF      ``s_hclk``, 1,240 registers     130.6 ps    164.9 ps
+======  ==============================  ==========  ==========
+
+The latest ``cclk`` register at every corner is
+``u_core.u_lms.update_step[11]``, the register that fails the port skew.
+The feedthrough delays at SS are 107.9 ps (clock), 125.1 ps (worst
+request) and 176.5 ps (worst response), with a match of 17.2 ps; at FF
+66.0, 75.6 and 102.4 ps, match 9.6 ps (``feedthrough``).
+
+Power and IR drop at 1.1 GHz, by the sign-off command on the sustained
+workload at 909 ps (``test=workload``, 14.1 us) at the typical corner,
+with the SRAM estimates of the grade's limits (4.4 mW for each ring
+macro and 3.3 mW for each table macro, added to the model power):
+
+==========================  ==========  ===================================
+Figure                      Value       Basis
+==========================  ==========  ===================================
+Total power                 89.5 mW     cells and SRAMs
+Standard cells              22.2 mW     clock tree, registers and logic
+SRAMs                       67.3 mW     estimate: models and added figures
+Leakage                     1.1 mW      typical corner, in the above
+VDD drop, worst             13.1 mV     1.88% of 0.7 V, lane 1 table macro
+VSS rise, worst             13.6 mV     1.95% of 0.7 V, lane 2 table macro
+==========================  ==========  ===================================
+
+The block therefore takes up to 1.95 of the 2% per rail at 1.1 GHz, and
+leaves the SoC grid about 0.05% (0.4 mV) if the chain is held to 2% end
+to end. The grade's IR report view (``pangani_wpc_ir.rpt``, section
+10.3) of the same run reads 12.9 mV (1.85%) on VDD and 13.4 mV (1.91%) on
+VSS, at the same two macros, with 95.8 mW in all: its standard cells draw
+28.4 mW against the sign-off command's 22.2 mW, from the zero-delay
+gate-level activity of 2,048 cycles, as in release 1.0.1.
+
+The Liberty views of the grade index their output tables over the same
+loads as those of section 10.1, in all six files (the late and early
+view at SS, TT and FF): 5.76 to 368.64 fF for the ``n_*`` outputs,
+2.88 to 184.32 fF for ``s_hrdata``, ``s_hreadyout``, ``s_hresp``,
+``s_irq``, ``tc_code``, ``tc_valid`` and ``ts_tready``, and 1.44 to
+92.16 fF for ``scan_out``, as read by ``runs/scripts/lib_load_ranges.py``.

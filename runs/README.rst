@@ -69,6 +69,14 @@ release-g2  stopped at        20     +14.5      +14.1     0          +10.6      
             finish, 909 ps
 release-4   sign-off, from    20     +30.3      +10.4     0          +10.1      0         0      7,211       grade_1100.rst
             empty, cabccd6
+g2-full     ECO, outside      20     +19.2      +14.7     0          +10.6      0         0      -           grade_1100.rst
+            the flow, 909 ps
+release-g3  detailed route,   20     -          -         -          -          -         -      -           grade_1100.rst
+            lost, 909 ps
+release-5   ECO, stopped,     20     +35.2      +10.4     0          +6.7       0         0      -           grade_1100.rst
+            4c01310
+release-g4  sign-off, FAIL,   20     +19.2      +14.7     0          +10.6      0         0      7,309       grade_1100.rst
+            909 ps, 4c01310
 ==========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
 
 The rows from grt-e1 on marked 909 ps are of the 1.1 GHz grade, with
@@ -77,6 +85,10 @@ stopped, and release-g2 its ECO stage, after which the finishing stage
 stopped on the router check (76,097 markers, in the DRC column's place
 the router's own count, 0). Their area column is empty because the trials
 report utilization (54.3% to 54.7%) rather than cell area.
+release-5 (the 1.0 GHz block) gives its detailed route stage, before it
+was stopped in its ECO stage. release-g4 is the grade's release run: its
+slack columns are the ECO stage report, and the sign-off command failed
+it on the port skew of ``cclk`` and the gate-level ``fabric_reset`` runs.
 
 The TNS of grt-1 is that of the path delay group, all of it on the request
 feedthroughs, whose bound missed the clock latency. place-1 used the plan's

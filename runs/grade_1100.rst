@@ -235,15 +235,15 @@ SIGNOFF_ARGS=--record`` in a fresh clone of commit 831c81f, begun at
 17:28. Every stage to global route repeated grt-x2 to the last figure.
 The stage reports, at 909 ps:
 
-=======================  =========  =========  ==========  ==========  =====  =====
-Stage                    cclk       hclk       path delay  hold (FF)   Util.  SLVT
-                         setup SS   setup SS   setup SS    cclk/hclk   (%)    (%)
-=======================  =========  =========  ==========  ==========  =====  =====
-clock tree (4_cts)       -7.0       +5.5       +47.7       -0.3/+10.5  54.3   -
-global route (5_1_grt)   +2.9       +15.1      +52.4       +15.0/+15.0 54.4   9.1
-detailed route (5_route) +14.5      +14.1      +48.8       +2.7/+6.0   54.4   -
-ECO (6_1_eco)            +14.5      +14.1      +48.7       +10.6/+11.7 54.4   9.1
-=======================  =========  =========  ==========  ==========  =====  =====
+========================  =========  =========  ==========  ===========  =====  =====
+Stage                     cclk       hclk       path delay  hold (FF)    Util.  SLVT
+                          setup SS   setup SS   setup SS    cclk/hclk    (%)    (%)
+========================  =========  =========  ==========  ===========  =====  =====
+clock tree (4_cts)        -7.0       +5.5       +47.7       -0.3/+10.5   54.3   -
+global route (5_1_grt)    +2.9       +15.1      +52.4       +15.0/+15.0  54.4   9.1
+detailed route (5_route)  +14.5      +14.1      +48.8       +2.7/+6.0    54.4   -
+ECO (6_1_eco)             +14.5      +14.1      +48.7       +10.6/+11.7  54.4   9.1
+========================  =========  =========  ==========  ===========  =====  =====
 
 The ECO, incremental, touched 20 nets in one round; the router ended with
 0 violations and every group met its margin, so no second round ran. The
@@ -343,5 +343,144 @@ release-g3
 
 ``make signoff GRADE=1100 THREADS=8 RUN_NAME=release-g3
 SIGNOFF_ARGS=--record`` in a fresh clone of commit e95fb8a, begun at
-19:38. At this commit it was in its detailed route; it repeats release-g2
-to that stage, and its ECO is that of g2-full.
+19:38. It was in its detailed route at commit 4c01310 and stopped when
+the machine was shut down; the machine was then replaced, so its
+build folder and that of g2-full, whose finishing stage had not ended
+either, are lost. Neither gave a result.
+
+release-5: the 1.0 GHz block on the replaced machine
+----------------------------------------------------
+
+``make signoff THREADS=8 RUN_NAME=release-5 SIGNOFF_ARGS=--release`` in a
+fresh clone of commit 4c01310, begun at 21:55 beside release-g4 at the
+lowest scheduling priority. No file that the 1.0 GHz build reads differs
+between commit cabccd6 (release-4) and 4c01310. Its detailed route
+stage report gave the figures of route-3 (runs/route_3.rst) to the last
+digit: cclk setup +35.2 ps and hclk +10.4 ps at SS, hold +6.7 ps (cclk)
+and -11.1 ps (hclk) at FF before the ECO. It was stopped at 00:34 in its
+ECO stage, so that release-g4 had the machine's cores and memory for its own
+detailed routes; it gave no sign-off result.
+
+release-g4: the grade's release run, not signed off
+---------------------------------------------------
+
+``make signoff GRADE=1100 THREADS=8 RUN_NAME=release-g4
+SIGNOFF_ARGS=--record`` in a fresh clone of commit 4c01310 with an empty
+build folder, begun at 21:50 and run through without a stop (release-5
+beside it to 00:34, at the lowest priority). Its global route and
+detailed route stage reports repeated release-g2's, and its ECO stage
+report g2-full's, to the last figure. Detailed route took 100 minutes and
+the ECO stage, with its full reroute, 99 (9,165 violations at the
+router's first pass, 0 at the end). The
+finishing stage's router check marked 440 places, all on the tile edges,
+and passed. The stage reports, at 909 ps:
+
+========================  =========  =========  ==========  ===========  =====
+Stage                     cclk       hclk       path delay  hold (FF)    Util.
+                          setup SS   setup SS   setup SS    cclk/hclk    (%)
+========================  =========  =========  ==========  ===========  =====
+global route (5_1_grt)    +2.9       +15.1      +52.4       +15.0/+15.0  54.4
+detailed route (5_route)  +14.5      +14.1      +48.8       +2.7/+6.0    54.4
+ECO (6_1_eco)             +19.2      +14.7      +48.9       +10.6/+11.4  54.4
+========================  =========  =========  ==========  ===========  =====
+
+The sign-off command gave ``SIGNOFF FAIL pangani_wpc_1100 (not signed
+off): 26 passed; failed: gatesim, clocks, record``:
+
+- ``clocks``, ``port_skew/func/SS/cclk``: 45.8 ps against the check's
+  45.45 ps at 909 ps; two of 3,155 port registers lie over, the worst
+  ``u_core.u_lms.update_step[11]`` at 298.6 ps against a mean of
+  252.8 ps. It is also the latest ``cclk`` register at every corner in
+  the project's insertion delay check. Not repaired in this run.
+- ``gatesim``, ``synth/test=fabric_reset`` and ``final/test=fabric_reset``:
+  seeds 1 and 3 fail with ``STATUS.ready never rose`` after one of the
+  run's fabric resets, then every ``CMD`` write is refused. The RTL
+  fails the same way: the sign-off command's RTL bench binary, run
+  outside it with ``+verilator+rand+reset+2``, fails with seeds 1 and 3
+  at 0.909 ns, and without
+  random initial values at 0.95, 0.92 and 0.90 ns. The bench group
+  passed because its one run per test, without random initial values,
+  happens to pass at 0.909 ns. See the next section.
+- ``record``: the pending row for the grade's missing record had nothing
+  under it, since ``--record`` wrote the grade's figures to
+  runs/signoff.csv in the same run. The row is removed.
+
+The same build, judged again after the run with this commit's pending
+list (``signoff run signoff/pangani_wpc_1100.toml -j 6 --out
+build/signoff/g4-open``), gave ``SIGNOFF OPEN pangani_wpc_1100 (not signed
+off): 27 passed; open: gatesim, clocks``: the record is compared and
+passes, and the two failures stand under their pending rows.
+
+Every other check passed, among them setup and hold in both modes and
+all corners (``cclk`` setup +19.2 ps, lane 0 ``taps2_s3[2]`` to a lane 2
+sum tree register; worst setup +14.7 ps, ``n_hrdata[13]`` to
+``s_hrdata[13]``;
+worst hold +10.6 ps at FF), static IR drop (VDD 13.1 mV, 1.88%; VSS
+13.6 mV, 1.95%, over a lane table macro), power 89.5 mW on the workload at
+TT, routing, DRC, LVS, equivalence, crossings, bench (4.4 Gb/s, latency 6),
+coverage and mutants. The project's own scripts: insertion delay (latest
+sink 317.7 ps at SS), feedthrough (176.5 ps south, match 17.2 ps at SS),
+SLVT share 9.1%, utilization 54.43%, pins (0 faults), pair abutment
+(setup +616.9 ps, hold +42.8 ps), Liberty agreement (8.5, 6.4 and
+4.8 ps at SS, TT and FF), scan flush (8 chains, 4,383 flops), the
+four-state reset check and the pin order comparison with release 1.0.1
+(``same_pins``: equal, 336 ports, 209.52 x 105.84 um) all passed. The run
+ended at 03:18 with make's exit status 2, from the sign-off command's
+FAIL.
+
+The load ranges of the six Liberty views in the integration notes,
+section 11, were read by ``runs/scripts/lib_load_ranges.py``, which
+exits with an error on a library without output pins or with an output
+pin without a load-indexed table (tried on an empty library).
+
+The fabric-reset fault
+----------------------
+
+After a fabric-only reset, the fabric end of the command link
+(``wpc_ahb``) sets ``link_ok``, and so ``STATUS.ready``, only when it sees
+the compute end disarmed in a sample taken at least three ``s_hclk``
+cycles after ``s_hresetn`` rose (``link_settle[2] & !armed_sync``). The
+compute end (``wpc_command``) holds ``cmd_armed`` low while it sees the
+fabric reset and then re-arms four ``cclk`` cycles after its synchronized
+copy of the reset rises. If it re-arms before the fabric end's settled
+sample, ``link_ok`` stays low until the next compute reset, which clears
+it and disarms the compute end. Whether it does depends on the ratio of
+the clock periods, not on the layout. A copy of the bench outside the
+repository with ``s_hclk``'s period as an argument (the bench itself is
+unchanged) gave, for the ``fabric_reset`` run with random initial values
+and seeds 1 to 4 on the RTL:
+
+==============  =================  =======================
+``cclk`` (ns)   ``s_hclk`` (ns)    seeds failing (of 4)
+==============  =================  =======================
+1.0             2.5, 2.6           0
+1.0             2.7, 2.8           4
+0.98            2.5                0
+0.96            2.5                4
+0.909           2.5                2 (seeds 1 and 3)
+1.1, 1.2        2.5                0
+==============  =================  =======================
+
+So the run fails once ``s_hclk``'s period is more than about 2.6 times
+``cclk``'s, and the 1.0 GHz block has the fault too: at 1.0 GHz with
+``s_hclk`` below about 380 MHz, both within the specification's ranges.
+The locked bench runs ``s_hclk`` at 400 MHz only, so the 1.0 GHz sign-off
+did not see it. A fix changes the RTL of both blocks (for example, the
+compute end re-arming only after a settled request from the fabric end)
+and needs both rebuilt and signed off again; it is not made at this
+commit.
+
+link-1, a trial fix, not landed: a hold line from the fabric end
+(``u_ahb.link_hold``, set by the fabric reset and at the start of a compute
+reset, cleared where ``link_ok`` was set, with ``link_ok`` its inverse),
+synchronized into the compute domain, where ``cmd_armed`` may rise only
+while it is low. On the RTL with the same bench copy and random initial
+values, ``fabric_reset`` passed with seeds 1 to 4 at every pair tried
+(``cclk`` 0.9 to 1.2 ns, ``s_hclk`` 2.5 to 10 ns), and all twelve runs
+passed with seeds 1 to 3 at 1.0 and 0.909 ns with ``s_hclk`` at 400 MHz.
+But ``compute_reset`` at 0.909 ns with ``s_hclk`` at 200 MHz failed with
+all three seeds (``stream did not fill the rings (0 and 0 words)``),
+where the RTL of this commit passes; at 1.0 ns with 200 MHz it passed
+(seeds 1 to 3), and at 0.909 ns with ``s_hclk`` periods of 3.0, 4.0 and
+4.5 ns (seed 1, no random initial values) too. The cause was not found, so the
+trial was not landed.

@@ -39,31 +39,41 @@ command does not measure, and the stage reports of the same build. SRAM
 timing and power rest on the kit's typical-only fake views and are
 estimates.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| throughput | 4.0 Gb/s | 4.000 Gb/s | release-3, bench | d31e9d7 |
-| latency, write data to code | constant, at most 7 cycles | 6 cycles, constant | release-3, bench | d31e9d7 |
-| cells | about 50,000 (T 12 to 20) | 48,567 synthesized at T = 20, 51,807 placed and routed | release-3 | d31e9d7 |
-| compute clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +30.3 ps | release-3, stage report | d31e9d7 |
-| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +10.4 ps | release-3, stage report | d31e9d7 |
-| setup, functional and shift modes, SS to FF | met | +10.4 ps worst (`n_hreadyout` to `s_hreadyout`, SS) | release-3 | d31e9d7 |
-| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +10.1 ps worst (skid buffer into the ring write data, FF) | release-3 | d31e9d7 |
-| clock insertion delay | at most 350 ps | 300.6 ps cclk, 261.4 ps hclk, latest sink at SS | release-3, own script | d31e9d7 |
-| feedthrough | at most 200 ps each way | 180.6 ps worst (southward) at SS | release-3, own script | d31e9d7 |
-| clock-to-request match | within 20 ps at SS and FF | 16.5 ps at SS, 9.2 ps at FF | release-3, own script | d31e9d7 |
-| SLVT share | at most 25% | 7.7% | release-3, own script | d31e9d7 |
-| utilization | 54% | 53.96% (cells, taps and macros over the core) | release-3, own script | d31e9d7 |
-| die area (goal at RTL freeze) | at most 22,200 um2 | 22,175.6 um2 | release-3 | d31e9d7 |
-| outline | about 2:1, long side east-west | die 209.52 x 105.84 um, core 205.2 x 101.52 um (2.02) | release-3 | d31e9d7 |
-| static IR drop | at most 2% per rail | 1.77% (VSS), 1.71% (VDD); estimate: SRAM power from the specification's figures | release-3 | d31e9d7 |
-| power, sustained workload at TT | - | 81.5 mW, of which 61.3 mW SRAM estimates | release-3 | d31e9d7 |
-| routing | signals M1-M7, power M8-M9 | 0 router and 0 judged DRC violations, signals on M2-M7 | release-3 | d31e9d7 |
-| pins | sides, layers, north twins aligned | 0 faults in 336 ports, 90 twins | release-3, own script | d31e9d7 |
-| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +544.0 ps, hold +36.3 ps worst | release-3, own script | d31e9d7 |
-| scan | chains by clock, at most 1,000 flops | 8 chains, 4,383 flops flushed | release-3, own script | d31e9d7 |
-| Liberty agreement | within 10 ps at SS, TT and FF | 8.1 ps at SS, 6.4 ps at TT, 5.3 ps at FF, worst offset | release-3, own script | d31e9d7 |
-| reset | no control output unknown after reset | none unknown | release-3, own script | d31e9d7 |
-| coverage | at least 90% of lines and branches | 96.6% of lines, 95.6% of branches | release-3 | d31e9d7 |
+The last column is the 1.1 GHz grade (section "The 1.1 GHz grade"):
+release-g4, `make signoff GRADE=1100 THREADS=8 SIGNOFF_ARGS=--record` from
+a fresh clone with an empty build folder at commit 4c01310, run through
+without a stop ([runs/grade_1100.rst](runs/grade_1100.rst)), measured at
+909 ps by the same command, scripts and stage reports. Its targets are
+the specification's except the compute clock (1.1 GHz), the throughput
+(4.4 Gb/s) and the SRAM power estimates. The grade is **not signed off**:
+the sign-off command failed its port skew and its gate-level `fabric_reset`
+runs (Status).
+
+| Target | Specification | Measured | Run | Commit | 1.1 GHz grade: release-g4, commit 4c01310, not signed off |
+|---|---|---|---|---|---|
+| throughput | 4.0 Gb/s | 4.000 Gb/s | release-3, bench | d31e9d7 | 4.4 Gb/s target: 4.400 Gb/s |
+| latency, write data to code | constant, at most 7 cycles | 6 cycles, constant | release-3, bench | d31e9d7 | 6 cycles, constant |
+| cells | about 50,000 (T 12 to 20) | 48,567 synthesized at T = 20, 51,807 placed and routed | release-3 | d31e9d7 | 48,567 synthesized, 51,980 placed and routed |
+| compute clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +30.3 ps | release-3, stage report | d31e9d7 | 1.1 GHz target: +19.2 ps (sign-off and ECO stage report) |
+| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +10.4 ps | release-3, stage report | d31e9d7 | +14.7 ps |
+| setup, functional and shift modes, SS to FF | met | +10.4 ps worst (`n_hreadyout` to `s_hreadyout`, SS) | release-3 | d31e9d7 | +14.7 ps worst (`n_hrdata` to `s_hrdata`, SS) |
+| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +10.1 ps worst (skid buffer into the ring write data, FF) | release-3 | d31e9d7 | +10.6 ps worst (FF) |
+| clock insertion delay | at most 350 ps | 300.6 ps cclk, 261.4 ps hclk, latest sink at SS | release-3, own script | d31e9d7 | 317.7 ps cclk (SRAM pin), 259.6 ps hclk at SS; **port skew 45.8 ps of 45.45 fails** |
+| feedthrough | at most 200 ps each way | 180.6 ps worst (southward) at SS | release-3, own script | d31e9d7 | 176.5 ps worst (southward) at SS |
+| clock-to-request match | within 20 ps at SS and FF | 16.5 ps at SS, 9.2 ps at FF | release-3, own script | d31e9d7 | 17.2 ps at SS, 9.6 ps at FF |
+| SLVT share | at most 25% | 7.7% | release-3, own script | d31e9d7 | 9.1% |
+| utilization | 54% | 53.96% (cells, taps and macros over the core) | release-3, own script | d31e9d7 | 54.43% |
+| die area (goal at RTL freeze) | at most 22,200 um2 | 22,175.6 um2 | release-3 | d31e9d7 | 22,175.6 um2 |
+| outline | about 2:1, long side east-west | die 209.52 x 105.84 um, core 205.2 x 101.52 um (2.02) | release-3 | d31e9d7 | the same die and core |
+| static IR drop | at most 2% per rail | 1.77% (VSS), 1.71% (VDD); estimate: SRAM power from the specification's figures | release-3 | d31e9d7 | 1.95% (VSS), 1.88% (VDD); estimate: SRAM power 4.4 and 3.3 mW a macro added |
+| power, sustained workload at TT | - | 81.5 mW, of which 61.3 mW SRAM estimates | release-3 | d31e9d7 | 89.5 mW, of which 67.3 mW SRAM estimates |
+| routing | signals M1-M7, power M8-M9 | 0 router and 0 judged DRC violations, signals on M2-M7 | release-3 | d31e9d7 | 0 router and 0 judged DRC violations |
+| pins | sides, layers, north twins aligned | 0 faults in 336 ports, 90 twins | release-3, own script | d31e9d7 | 0 faults in 336 ports, 90 twins; pin order equals release 1.0.1's |
+| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +544.0 ps, hold +36.3 ps worst | release-3, own script | d31e9d7 | 90 of 90 pins meet; setup +616.9 ps, hold +42.8 ps worst |
+| scan | chains by clock, at most 1,000 flops | 8 chains, 4,383 flops flushed | release-3, own script | d31e9d7 | 8 chains, 4,383 flops flushed |
+| Liberty agreement | within 10 ps at SS, TT and FF | 8.1 ps at SS, 6.4 ps at TT, 5.3 ps at FF, worst offset | release-3, own script | d31e9d7 | 8.5 ps at SS, 6.4 ps at TT, 4.8 ps at FF |
+| reset | no control output unknown after reset | none unknown | release-3, own script | d31e9d7 | none unknown |
+| coverage | at least 90% of lines and branches | 96.6% of lines, 95.6% of branches | release-3 | d31e9d7 | 96.9% of lines, 95.9% of branches |
 
 The figures of the first outline (die 211.68 x 108.00 um, 52.3%), which
 missed the die area goal, are in [runs/signoff.rst](runs/signoff.rst):
@@ -92,7 +102,28 @@ beside it, and resumed by the same command
 figures of the release-3 build (a hold slack of 10.1 ps; before, the
 4.4 ps of signoff-5).
 
-The 1.1 GHz grade is **not signed off** (section "The 1.1 GHz grade").
+The 1.1 GHz grade is **not signed off** (section "The 1.1 GHz grade"):
+its release run release-g4 gave `SIGNOFF FAIL pangani_wpc_1100: 26
+passed; failed: gatesim, clocks, record`. The first two stand in
+[signoff/pending](signoff/pending) with their figures; the third was the
+pending row for the grade's missing record, which that run wrote. Judged
+again with the pending list of this commit, the same build gives `SIGNOFF
+OPEN pangani_wpc_1100: 27 passed; open: gatesim, clocks`.
+
+A fault of both blocks was found with the grade: after a fabric-only reset
+(`s_hresetn` alone), `STATUS.ready` can stay low, and every `CMD` write be
+refused, until the next compute reset. The compute end of the command link
+re-arms four `cclk` cycles after it sees the fabric reset end, and the
+fabric end sets its link only on seeing it disarmed three `s_hclk` cycles
+after the reset; with `s_hclk`'s period more than about 2.6 times `cclk`'s
+it never does. At the specification's 1.0 GHz and 400 MHz (a ratio of 2.5)
+the bench passes, so the 1.0 GHz sign-off did not show it; at 1.0 GHz with
+`s_hclk` at 370 MHz or slower, and at the grade's 909 ps with 400 MHz, the
+`fabric_reset` run fails (a copy of the bench with `s_hclk`'s period as an
+argument, outside the repository; runs/grade_1100.rst, "The fabric-reset
+fault"). The integration notes, section 5, give the limit that holds until
+the RTL is fixed. The fix changes the RTL of both blocks and is not made
+at this commit.
 
 Open, or thinner than the targets:
 
@@ -192,18 +223,33 @@ margin. The grade differs from the 1.0 GHz block in two settings:
   were each tried and not kept, with the reason in the record.
 
 State at this commit: the grade is **not signed off**. Its release run
-release-g2 (commit 831c81f) met the clock with the flow through the ECO
-stage, at 909 ps and SS: `cclk` setup +14.5 ps, `hclk` +14.1 ps, the path
-delay group +48.7 ps, hold +10.6 ps (`cclk`) and +11.7 ps (`hclk`) at FF,
-54.4% utilization and 9.1% SLVT by the stage report. Its finishing stage
-then stopped on the router check after the incremental ECO (Status,
-above). The same routed block, repaired by the ECO with the full reroute
-outside the release run (g2-full), gave +19.2 ps `cclk`, +14.7 ps `hclk`
-and +10.6 / +11.4 ps hold with 0 router violations. The release run with
-the full reroute, release-g3 (commit e95fb8a), was running at this commit;
-so no sign-off run, own script, view or IR report of the grade exists yet,
-and [signoff/pending](signoff/pending) lists its missing record. Figures in
-this section are the flow's stage reports, not the sign-off command's.
+release-g4 (commit 4c01310, a fresh clone, run through without a stop)
+met the clock: at 909 ps and SS the ECO stage report gives `cclk` setup
++19.2 ps, `hclk` +14.7 ps and the path delay group +48.9 ps, and hold
++10.6 ps (`cclk`) and +11.4 ps (`hclk`) at FF, at 54.4% utilization and
+9.1% SLVT; the sign-off command's setup and hold, IR drop (1.95% VSS),
+routing, DRC, LVS, equivalence, crossings, bench (4.4 Gb/s, latency 6),
+coverage and mutant checks passed, as did the project's own scripts
+(Targets and results, last column). Two items failed and stand in
+[signoff/pending](signoff/pending):
+
+- port skew of `cclk` at SS, 45.8 ps against the 45.45 ps that the
+  sign-off command allows at 909 ps: two of 3,155 port registers
+  arrive late, the worst `u_lms.update_step[11]` at 298.6 ps against a
+  mean of 252.8 ps. An ECO that hangs them on an earlier branch of the
+  tree is the planned repair, not yet built.
+- the gate-level `fabric_reset` runs (seeds 1 and 3, both netlists): the
+  fabric-reset fault of the RTL (Status), which the grade's faster
+  `cclk` shows with the bench's 400 MHz `s_hclk`. Its fix changes the RTL
+  of both blocks.
+
+The grade's views were built (section 11 of the integration notes gives
+its insertion delays, power, IR drop and Liberty load ranges), and its
+pin order report was compared with release 1.0.1's. The run's layout
+picture is runs/pangani_wpc_1100_layout.png, and its IR drop maps are
+runs/pangani_wpc_1100_ir_VDD.png and runs/pangani_wpc_1100_ir_VSS.png.
+Figures in this section are the release run's; runs/grade_1100.rst holds the stage
+figures and the trials.
 
 ## RTL freeze
 
@@ -259,10 +305,19 @@ database into `build/pangani_wpc/views/`. The integration notes, section
 
 ## Releases
 
-Release 1.1 (the 1.1 GHz grade) is not released: its release run did not
-end at this commit (section "The 1.1 GHz grade"). The 1.0 GHz block of the
-grade's flow, commit cabccd6, was signed off again by release-4 with the
-figures and final database of 1.0.1.
+Release 1.1 (the 1.1 GHz grade) is not released. Its release run
+release-g4, a fresh clone of commit 4c01310 at 8 threads, ran through
+without a stop and failed two items, the port skew of `cclk` and the
+gate-level `fabric_reset` runs (section "The 1.1 GHz grade"); they stand in
+[signoff/pending](signoff/pending). The 1.0 GHz block of the grade's flow,
+commit cabccd6, was signed off again by release-4 with the figures and
+final database of 1.0.1. No file that the 1.0 GHz build reads has changed
+since: `git diff --stat cabccd6` lists the grade's settings
+(`flow/settings_1100.tcl`, read only with `GRADE=1100`), documents, run
+records and their scripts under `runs/`, and `signoff/pending`, whose
+rows name only `pangani_wpc_1100`. Every release so far has the
+fabric-reset fault of the Status section, with `s_hclk` below about
+385 MHz at 1.0 GHz.
 
 Release 1.0.1 is commit d31e9d7. Its run is release-3
 ([runs/release_2.rst](runs/release_2.rst)): `make signoff THREADS=8
