@@ -12,7 +12,7 @@ Pangani-WPC design review
 The plan of Pangani-WPC was reviewed against the requirements before design
 work began. Cases were worked through it step by step, and only faults that
 could be shown with a failing case were kept. Findings R1 to R15 come from
-that review and R16 to R20 from a second reading of the plan. C1 to C4 are
+that review and R16 to R20 from a second reading of the plan. C1 to C5 are
 changes made to the plan since, each with the case that led to it. The
 interface specification carries the fixes that are seen at the ports.
 
@@ -119,4 +119,12 @@ C4    Plan change. A fabric reset between edges 2   serious   The shadow weights
       switched the bank but blocked the weight                reset does not land in them. A ``SWITCH``
       load, because the shadow weights that it                that has passed edge 2 applies in full.
       copies were being cleared.
+C5    Plan change, found with the 1.1 GHz grade.    serious   The compute end arms only once the fabric     ``test=fabric_reset``
+      After a fabric reset alone the compute end              end has released a hold line, which the       at 909 ps, and at 1.0 GHz
+      re-armed four ``cclk`` cycles after it saw              fabric end raises at its own reset and at     with ``s_hclk`` from 100 to
+      the reset end, before the fabric end's                  the start of a compute reset and drops on     400 MHz (outside the bench)
+      settled sample, when ``s_hclk``'s period                seeing the compute end disarmed.
+      was over about 2.6 times ``cclk``'s.
+      ``STATUS.ready`` then stayed low until the
+      next compute reset.
 ====  ============================================  ========  ============================================  ==================================

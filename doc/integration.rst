@@ -161,19 +161,24 @@ requires. The first word and the first transfer taken after each release
 are given in the interface specification, sections 9.1 and 9.2, and the
 state after each reset alone in section 9.3.
 
-A fabric reset alone (``s_hresetn`` with ``crst_n`` high) can leave
-``STATUS.ready`` low, and every ``CMD`` write refused, until the next
-compute reset, when the period of ``s_hclk`` is more than about 2.6 times
-that of ``cclk``: the compute end of the command link re-arms before the
-fabric end has seen it disarmed. The testbench's ``fabric_reset`` run
-passes at 1.0 GHz with ``s_hclk`` at 385 and 400 MHz and fails at 1.0 GHz
-with 370 MHz or less, and at 909 ps with 400 MHz (runs/grade_1100.rst,
-"The fabric-reset fault"). Until the RTL is fixed, keep ``s_hclk`` at no
-less than 0.385 times ``cclk`` (385 MHz at 1.0 GHz) whenever the fabric
-reset may be asserted alone. A compute reset, which clears the link and
-disarms the compute end, is expected to recover it, since the fabric end
-then counts its settling from the start of that reset; this follows from
-the RTL and was not simulated.
+Blocks built before the hold line of the command link (releases 1.0 and
+1.0.1, and the grade's run release-g4) have a fault after a fabric reset
+alone (``s_hresetn`` with ``crst_n`` high): ``STATUS.ready`` can stay low,
+and every ``CMD`` write be refused, until the next compute reset, when the
+period of ``s_hclk`` is more than about 2.6 times that of ``cclk``. The
+compute end of the command link re-arms before the fabric end has seen it
+disarmed. The testbench's ``fabric_reset`` run passes on that RTL at
+1.0 GHz with ``s_hclk`` at 385 and 400 MHz and fails at 1.0 GHz with
+370 MHz or less, and at 909 ps with 400 MHz (runs/grade_1100.rst, "The
+fabric-reset fault"). With those blocks, keep ``s_hclk`` at no less than
+0.385 times ``cclk`` (385 MHz at 1.0 GHz) whenever the fabric reset may be
+asserted alone. A compute reset, which clears the link and disarms the
+compute end, is expected to recover it, since the fabric end then counts
+its settling from the start of that reset; this follows from the RTL and
+was not simulated. The RTL with the hold line (the plan, section on the
+command link) passes the run at 1.0 GHz and 909 ps with ``s_hclk`` from
+100 to 400 MHz, in a copy of the bench outside the repository, and has no
+such limit.
 
 5.1 Clock insertion delay
 -------------------------

@@ -261,7 +261,14 @@ rises, and lowers it. The next request waits until the acknowledge has
 fallen. Both lines are low between transfers, which is also the state that
 each end resets to. Each end keeps an armed flag, cleared by its own reset
 and by the reset seen from the other domain, and set only after it has seen
-the line of the other end low. The compute end sends its flag to the fabric
+the line of the other end low. The compute end also waits for a hold line from
+the fabric end, which the fabric end raises at its own reset and at the
+start of a compute reset and drops once it has seen the compute end's
+flag low in a settled sample. So the fabric end sees each reset through a
+disarmed compute end whatever the ratio of the two clocks; without the
+hold, the compute end re-armed a fixed number of ``cclk`` cycles after a
+fabric reset, and with ``s_hclk``'s period over about 2.6 times
+``cclk``'s the fabric end never saw it disarmed. The compute end sends its flag to the fabric
 domain, which shows it as ``STATUS.ready`` and refuses a ``CMD`` write with
 an ERROR response while it is low.
 

@@ -105,6 +105,7 @@ module pangani_wpc #(
   logic            cmd_req;
   logic            cmd_ack;
   logic            cmd_armed;
+  logic            link_hold;
   logic [31:0]     cmd_word;
   logic [31:0]     cmd_data;
   logic [15:0]     ctrl_word;
@@ -155,6 +156,7 @@ module pangani_wpc #(
     .cmd_req        (cmd_req),
     .cmd_ack        (cmd_ack),
     .cmd_armed      (cmd_armed),
+    .link_hold      (link_hold),
     .cmd_word       (cmd_word),
     .cmd_data       (cmd_data),
     .ctrl_word      (ctrl_word),
@@ -212,6 +214,7 @@ module pangani_wpc #(
     .cmd_req      (cmd_req),
     .cmd_ack      (cmd_ack),
     .cmd_armed    (cmd_armed),
+    .link_hold    (link_hold),
     .cmd_word     (cmd_word),
     .cmd_data     (cmd_data),
     .ctrl_word    (ctrl_word),

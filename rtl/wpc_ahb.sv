@@ -44,6 +44,7 @@ module wpc_ahb #(
 
   // command crossing
   output logic                cmd_req,
+  output logic                link_hold,
   input  logic                cmd_ack,
   input  logic                cmd_armed,
   output logic [31:0]         cmd_word,
@@ -360,15 +361,22 @@ module wpc_ahb #(
     end
   end
 
+  // link_hold keeps the compute end disarmed until this end has seen it
+  // disarmed in a settled sample. Without it the compute end re-armed a
+  // fixed number of cclk cycles after a fabric reset, which with s_hclk's
+  // period over about 2.6 times cclk's came before that sample, and the
+  // link then stayed down until the next compute reset.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      link_ok <= 1'b0;
+      link_hold <= 1'b1;
     end else if (crst_start) begin
-      link_ok <= 1'b0;
+      link_hold <= 1'b1;
     end else if (link_settle[2] & !armed_sync) begin
-      link_ok <= 1'b1;
+      link_hold <= 1'b0;
     end
   end
+
+  assign link_ok = !link_hold;
 
   assign status_ready = crst_seen_n & link_ok & armed_sync & !busy;
 

@@ -13,6 +13,7 @@ module wpc_command #(
   input  logic        cmd_req,
   output logic        cmd_ack,
   output logic        cmd_armed,
+  input  logic        link_hold,
   // reserved bits of the held words are not used
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] cmd_word,
@@ -104,12 +105,23 @@ module wpc_command #(
     .q     (req_sync)
   );
 
+  // The fabric end holds link_hold high from its own reset, and from the
+  // start of a compute reset, until it has seen cmd_armed low.
+  logic hold_sync;
+
+  wpc_sync u_sync_hold (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (link_hold),
+    .q     (hold_sync)
+  );
+
   assign link_rst_n = rst_n & hrst_seen_n;
 
-  // Arming waits four cycles after either reset so that the request is seen
-  // through real synchronizer samples, not the reset value of the second
-  // stage. The wait also keeps cmd_armed low long enough for the fabric end
-  // to see it low.
+  // Arming waits four cycles after either reset so that the request and
+  // the hold are seen through real synchronizer samples, not the reset value
+  // of the second stage, and then until the fabric end has released the
+  // hold, so that it has seen cmd_armed low whatever the clock ratio.
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       settle    <= 2'd0;
@@ -118,7 +130,7 @@ module wpc_command #(
       if (settle != 2'd3) begin
         settle <= settle + 2'd1;
       end
-      if ((settle == 2'd3) & !req_sync) begin
+      if ((settle == 2'd3) & !req_sync & !hold_sync) begin
         cmd_armed <= 1'b1;
       end
     end

@@ -479,8 +479,28 @@ values, ``fabric_reset`` passed with seeds 1 to 4 at every pair tried
 (``cclk`` 0.9 to 1.2 ns, ``s_hclk`` 2.5 to 10 ns), and all twelve runs
 passed with seeds 1 to 3 at 1.0 and 0.909 ns with ``s_hclk`` at 400 MHz.
 But ``compute_reset`` at 0.909 ns with ``s_hclk`` at 200 MHz failed with
-all three seeds (``stream did not fill the rings (0 and 0 words)``),
-where the RTL of this commit passes; at 1.0 ns with 200 MHz it passed
-(seeds 1 to 3), and at 0.909 ns with ``s_hclk`` periods of 3.0, 4.0 and
-4.5 ns (seed 1, no random initial values) too. The cause was not found, so the
-trial was not landed.
+all three seeds (``stream did not fill the rings (0 and 0 words)``), and
+the trial was first not landed.
+
+link-1 again, on the RTL of 6ca6c40 and the same bench copy, each built
+with the sign-off's Verilator command: the RTL without the hold line fails
+``compute_reset`` at 0.909 ns with 200 MHz in the same way and at the same
+time (41,053.7 ns, seeds 1 to 3). Both fail it at 0.909 ns with 200 and
+100 MHz and at 1.0 ns with 100 MHz, and both pass it at the other pairs
+tried (``s_hclk`` periods of 2.5, 3.0, 3.3 and 4.0 ns at both periods, and
+5.0 ns at 1.0 ns; seed 1), so the miss is not the hold line's. The
+model's counters at the end of the run (a probe module bound into the
+bench copy) give the cause: it dropped 78 beats on each ring and kept none,
+where at 400 MHz it drops 49 and keeps 78. At a slow ``s_hclk`` the bench's
+register accesses take longer, the image that the test means the reset to
+cut has ended before the reset, and the discard flags of the next
+``TRACK_START`` then drop the whole next image, as the interface
+specification asks. It is a limit of that test at clock pairs that the
+bench does not run, not a fault. The twelve runs with the hold line pass at
+1.0 and 0.909 ns with 400 MHz (seed 1, and seeds 2 and 3 with random
+initial values), and ``fabric_reset`` passes at 1.0 and 0.909 ns with
+``s_hclk`` periods of 2.5, 2.7, 3.0, 4.0, 5.0 and 10 ns (seeds 1 and 3 with
+random initial values), where the RTL without it fails at every pair but
+1.0/2.5 ns. The hold line is the fix of the RTL from the commit after
+6ca6c40 on; the plan's section on the command link and the design review's
+C5 give it.

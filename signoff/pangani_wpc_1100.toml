@@ -114,8 +114,8 @@ reason = "the fabric reset is synchronous to hclk and reaches the compute domain
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb.cmd_req", "u_ahb.pub_ack", "u_command.cmd_ack", "u_command.cmd_armed", "u_core.u_ati.pub_req", "u_core.u_ati.pub_lost"]
-reason = "request, acknowledge and armed levels of the two 4-phase handshakes, and the toggle of a lost publication"
+from   = ["u_ahb.cmd_req", "u_ahb.link_hold", "u_ahb.pub_ack", "u_command.cmd_ack", "u_command.cmd_armed", "u_core.u_ati.pub_req", "u_core.u_ati.pub_lost"]
+reason = "request, acknowledge, armed and hold levels of the two 4-phase handshakes, and the toggle of a lost publication"
 
 [[crossing]]
 scheme = "synchroniser"

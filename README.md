@@ -121,9 +121,13 @@ the bench passes, so the 1.0 GHz sign-off did not show it; at 1.0 GHz with
 `s_hclk` at 370 MHz or slower, and at the grade's 909 ps with 400 MHz, the
 `fabric_reset` run fails (a copy of the bench with `s_hclk`'s period as an
 argument, outside the repository; runs/grade_1100.rst, "The fabric-reset
-fault"). The integration notes, section 5, give the limit that holds until
-the RTL is fixed. The fix changes the RTL of both blocks and is not made
-at this commit.
+fault"). The RTL now holds the compute end disarmed until the fabric end
+has seen it disarmed (a hold line, `u_ahb.link_hold`; the plan, section on
+the command link, and the design review, C5). Releases 1.0 and 1.0.1 and
+the grade's release-g4 were built before it, and the integration notes,
+section 5, give the limit that holds for them. The change alters both
+blocks, so neither is signed off at a commit that holds it until it has
+been rebuilt and judged again (section "Releases").
 
 Open, or thinner than the targets:
 
@@ -311,13 +315,12 @@ without a stop and failed two items, the port skew of `cclk` and the
 gate-level `fabric_reset` runs (section "The 1.1 GHz grade"); they stand in
 [signoff/pending](signoff/pending). The 1.0 GHz block of the grade's flow,
 commit cabccd6, was signed off again by release-4 with the figures and
-final database of 1.0.1. No file that the 1.0 GHz build reads has changed
-since: `git diff --stat cabccd6` lists the grade's settings
-(`flow/settings_1100.tcl`, read only with `GRADE=1100`), documents, run
-records and their scripts under `runs/`, and `signoff/pending`, whose
-rows name only `pangani_wpc_1100`. Every release so far has the
-fabric-reset fault of the Status section, with `s_hclk` below about
-385 MHz at 1.0 GHz.
+final database of 1.0.1, and that stood up to commit 6ca6c40, since no
+file that the 1.0 GHz build reads changed in between. Every release so far
+has the fabric-reset fault of the Status section, with `s_hclk` below about
+385 MHz at 1.0 GHz. The commit after 6ca6c40 fixes it in the RTL, which
+both blocks read, so from it on neither block is signed off until its
+release run has been made again from a fresh clone.
 
 Release 1.0.1 is commit d31e9d7. Its run is release-3
 ([runs/release_2.rst](runs/release_2.rst)): `make signoff THREADS=8
