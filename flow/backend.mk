@@ -27,7 +27,7 @@ $(ROUTE_SETTINGS): FORCE | $(STAMPS)
 # ----------------------------------------------------------------------------
 
 $(eval $(call stage,4_1_feedthrough,flow/feedthrough.tcl,$(BUILD)/3_place.odb,$(SDC) $(BACKEND)))
-$(eval $(call stage,4_cts,flow/cts.tcl,$(BUILD)/4_1_feedthrough.odb,$(SDC) $(BACKEND)))
+$(eval $(call stage,4_cts,flow/cts.tcl,$(BUILD)/4_1_feedthrough.odb,$(SDC) $(BACKEND) flow/clock_leaves.tcl))
 
 cts: $(BUILD)/4_cts.odb
 

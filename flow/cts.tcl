@@ -192,6 +192,15 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
+# Late leaves onto a nearer branch, where a grade asks for it. The SDC is
+# read again, since its port budgets start at the mean clock arrival.
+if {$::cts_late_leaf_ps ne ""} {
+  source flow/clock_leaves.tcl
+  clock_leaves::rehang $::cts_late_leaf_clock $::cts_late_leaf_ps
+  estimate_parasitics -placement
+  read_constraints
+}
+
 report_stage 4_0_tree
 
 # ----------------------------------------------------------------------------

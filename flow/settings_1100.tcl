@@ -31,6 +31,20 @@ set hold_cells {HB*xp67_ASAP7_75t_R}
 # footprint-keeping moves (run release-g1, runs/grade_1100.rst).
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Registers on port paths may differ from the mean clock arrival by 5% of
+# the period, 45.45 ps at 909 ps. In release-g4 the cclk registers of five
+# leaves of one branch buffer, which stood 30 to 60 um from them in x,
+# arrived 29 to 46 ps after the mean at SS (the worst 45.8 ps), and the
+# sign-off's port skew failed. On release-g4's clock tree database the leaf
+# moves of flow/clock_leaves.tcl with a limit of 30 ps took the largest
+# distance from the mean at SS from 47.0 to 33.7 ps on placement
+# parasitics, moving three leaves (run leaves-3, runs/grade_1100.rst).
+set cts_late_leaf_ps 30
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 

@@ -433,6 +433,39 @@ section 11, were read by ``runs/scripts/lib_load_ranges.py``, which
 exits with an error on a library without output pins or with an output
 pin without a load-indexed table (tried on an empty library).
 
+leaves-3: late leaves moved on release-g4's tree
+-------------------------------------------------
+
+The port skew miss of release-g4, read on its final database and SPEF at
+SS (an own script outside the repository that prints each ``cclk``
+register's clock arrival by the sign-off's SDC helper, and its leaf
+buffer; it gives the same 298.6 ps and 252.8 ps mean as the check): the
+late registers are those of five leaves, ``clkbuf_leaf_28`` to ``_32`` of
+``cclk_tree_regs``, 29 to 46 ps after the mean, every register of a leaf
+within 5 ps of the others. All five hang on one branch buffer,
+``clkbuf_3_3_0_cclk_tree_regs`` at (33.5, 50.2) um, while they stand at
+x = 63 to 94 um. The earliest registers, 28.6 ps before the mean, are a
+leaf and weight clock-gate branches of lane 2.
+
+``flow/clock_leaves.tcl`` tries each leaf whose registers are more than a
+limit later than the mean on the nearest nets of the same buffered tree
+(four that drive leaf buffers and two others), and keeps a move that
+lowers the largest distance of any ``cclk`` register from the mean at SS,
+on placement parasitics, or keeps it and lowers the latest register's.
+A first version that judged candidates by their driver alone put a leaf
+behind a weight clock gate; candidates now must reach the same net as the
+leaf's own branch through buffers alone. Run on release-g4's clock tree
+stage database (``4_cts.odb``, after repair) with a limit of 30 ps, it
+moved ``clkbuf_leaf_30`` to ``clknet_3_4_0`` and then to ``clknet_3_6_0``,
+and ``clkbuf_leaf_32`` to ``clknet_3_2_0``, and took the largest distance
+from the mean from 47.0 ps to 33.7 ps (the latest register
+``update_step[11]`` from 307.6 to 295.1 ps; mean 260.7 to 261.4 ps), in
+409 s at 4 threads. At release-g4's tree stage the largest distance was
+46.9 ps, and 45.8 ps on the routed block, so the placement estimate is
+taken as a guide to within a few ps. The grade's clock tree stage now
+runs it before its repair (``cts_late_leaf_ps`` 30 in
+``flow/settings_1100.tcl``); the 1.0 GHz block leaves it off.
+
 The fabric-reset fault
 ----------------------
 
