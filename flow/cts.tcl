@@ -192,9 +192,14 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
-# Late leaves onto a nearer branch, where a grade asks for it. The SDC is
-# read again, since its port budgets start at the mean clock arrival.
-if {$::cts_late_leaf_ps ne ""} {
+# Late leaves onto a nearer branch, where a grade's settings ask for it
+# with cts_late_leaf_clock and cts_late_leaf_ps: a leaf buffer whose
+# registers reach that clock later than the mean of its registers by more
+# than that many ps (slow corner, placement parasitics) is tried on a nearer
+# branch of its tree (flow/clock_leaves.tcl). The 1.0 GHz block leaves the
+# tree as built. The SDC is read again, since its port budgets start at the
+# mean clock arrival.
+if {[info exists ::cts_late_leaf_ps]} {
   source flow/clock_leaves.tcl
   clock_leaves::rehang $::cts_late_leaf_clock $::cts_late_leaf_ps
   estimate_parasitics -placement

@@ -67,14 +67,6 @@ set place_density 0.62
 set cts_cluster_size     20
 set cts_cluster_diameter 40
 
-# A leaf buffer whose registers reach the clock later than the mean of the
-# clock's registers by more than this (ps, slow corner, placement
-# parasitics) is tried on a nearer branch of its tree after the tree is
-# built (flow/clock_leaves.tcl); empty to leave the tree as built, as in the
-# 1.0 GHz block.
-set cts_late_leaf_clock cclk
-set cts_late_leaf_ps    ""
-
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

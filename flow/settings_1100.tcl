@@ -42,7 +42,8 @@ set hold_cells {HB*xp67_ASAP7_75t_R}
 # moves of flow/clock_leaves.tcl with a limit of 30 ps took the largest
 # distance from the mean at SS from 47.0 to 33.7 ps on placement
 # parasitics, moving three leaves (run leaves-3, runs/grade_1100.rst).
-set cts_late_leaf_ps 30
+set cts_late_leaf_clock cclk
+set cts_late_leaf_ps    30
 
 # ----------------------------------------------------------------------------
 # ECO
