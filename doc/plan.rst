@@ -497,6 +497,14 @@ can balance the pair. That needs a planned tree.
   kept out of the tree. It is built like the request feedthroughs (same
   cells, stage count, layer and length, in one column), and its delay
   matches theirs within 20 ps at SS and FF.
+* Registers on port paths arrive within 5% of the period of their clock's
+  mean (45.45 ps at 909 ps). For the 1.1 GHz grade, a ``cclk`` leaf buffer
+  whose registers arrive more than 30 ps after the mean at SS, on
+  placement parasitics, is moved after the tree is built to the nearby
+  branch of the same buffered tree that narrows the spread most, and left
+  where none does (``flow/clock_leaves.tcl``; run leaves-3 of
+  runs/grade_1100.rst). The 1.0 GHz block, with 50 ps allowed, keeps the
+  tree as built.
 
 11. Sizes and margins
 =====================
@@ -703,7 +711,9 @@ runs/grade_1100.rst made of them:
    trees ended within 3 ps of each other (runs grt-e1 and grt-e2), and the
    smaller clusters cost 32 um2 of clock buffers. Hanging the launch
    registers of the failing classes one leaf buffer higher made the tree
-   worse (run cts-e3). The grade keeps the tree of the 1.0 GHz block.
+   worse (run cts-e3). The grade keeps the tree of the 1.0 GHz block,
+   but for the leaf moves of section 10, made for the port skew and not
+   for these paths.
 2. Threshold voltage. Repair swaps threshold voltage where a path needs
    it (730 swaps against 152 upsizings in the repair after global route
    of release-g1). A limit on the growth that setup repair may cause,
