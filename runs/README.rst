@@ -77,6 +77,11 @@ release-5   ECO, stopped,     20     +35.2      +10.4     0          +6.7       
             4c01310
 release-g4  sign-off, FAIL,   20     +19.2      +14.7     0          +10.6      0         0      7,309       grade_1100.rst
             909 ps, 4c01310
+leaves-3    clock tree,       20     -          -         -          -          -         -      -           grade_1100.rst
+            leaf moves
+release-6   ECO, d0d676b      20     +38.6      +11.3     0          +9.7       0         0      -           grade_1100.rst
+release-g5  detailed route,   20     +13.7      +17.2     0          +8.0       0         0      7,173       grade_1100.rst
+            909 ps, d79b354
 ==========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
 
 The rows from grt-e1 on marked 909 ps are of the 1.1 GHz grade, with
@@ -89,6 +94,11 @@ release-5 (the 1.0 GHz block) gives its detailed route stage, before it
 was stopped in its ECO stage. release-g4 is the grade's release run: its
 slack columns are the ECO stage report, and the sign-off command failed
 it on the port skew of ``cclk`` and the gate-level ``fabric_reset`` runs.
+leaves-3 is a trial of the leaf moves on release-g4's clock tree stage
+database, which took the largest distance of a ``cclk`` register from the
+mean at SS from 47.0 to 33.7 ps. release-6 and release-g5 are the release
+runs of both blocks on the RTL with the hold line; the rows give the last
+stage that each had reached when this table was written.
 
 The TNS of grt-1 is that of the path delay group, all of it on the request
 feedthroughs, whose bound missed the clock latency. place-1 used the plan's

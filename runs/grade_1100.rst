@@ -466,6 +466,52 @@ taken as a guide to within a few ps. The grade's clock tree stage now
 runs it before its repair (``cts_late_leaf_ps`` 30 in
 ``flow/settings_1100.tcl``); the 1.0 GHz block leaves it off.
 
+release-6 and release-g5: both blocks from the RTL with the hold line
+---------------------------------------------------------------------
+
+release-6: ``make signoff THREADS=8 RUN_NAME=release-6
+SIGNOFF_ARGS=--release`` in a fresh clone of d0d676b with an empty build
+folder, begun at 04:50. release-g5: ``make signoff GRADE=1100 THREADS=8
+RUN_NAME=release-g5 SIGNOFF_ARGS="--release --record"`` in a fresh clone
+of d79b354 with an empty build folder, begun at 05:16 at a lower priority
+(``nice``, and a raised out-of-memory score); two earlier starts of it, at
+13cc901, were stopped within minutes to move the leaf setting out of
+``flow/settings.tcl`` and to add ``--release``. During its detailed
+route the clone was pulled to 1a96d80, which changes only
+``signoff/pending`` and documents, none of them an input of a flow stage.
+
+The grade's clock tree stage found no leaf more than 30 ps late (``cclk``
+registers within 29.6 ps of the mean of 255.5 ps at SS on placement
+parasitics before repair; 0 leaves moved): on the new netlist the tree
+builder balanced the branches that release-g4 had left late. Stage
+reports, at SS and FF:
+
+===========================  ====  =========  =========  ==========  ===========  ===========  =====
+Run and stage                T     cclk       hclk       path delay  hold (FF)    cclk spread  Util.
+                                   setup SS   setup SS   setup SS    cclk/hclk    max - mean   (%)
+===========================  ====  =========  =========  ==========  ===========  ===========  =====
+release-g5 global route      20    +6.3       +15.1      +49.1       +15.1/+15.0  29.8         53.8
+release-g5 detailed route    20    +13.7      +17.2      +42.3       +8.0/+10.3   31.6         53.8
+release-6 detailed route     20    +40.4      +10.7      +44.8       +4.7/+11.6   -            53.3
+release-6 ECO                20    +38.6      +11.3      +43.5       +9.7/+10.5   -            53.3
+===========================  ====  =========  =========  ==========  ===========  ===========  =====
+
+The finishing stage of one block and the ECO reroute of the other had run
+the machine out of memory once (release-4, above), so release-6's make
+was held (``SIGSTOP``) once its ECO stage had begun, at 07:16, and its ECO
+ran to the end (09:12) with no stage after it. Its make was then ended and
+its checkout moved to 1a96d80, whose flow files differ from d0d676b's in
+``flow/cts.tcl`` (the leaf-move hook, which the 1.0 GHz settings leave
+off), ``flow/clock_leaves.tcl`` and the clock tree stage's inputs in
+``flow/backend.mk``. The clock tree stage of release-6 run again at that
+commit, outside make, in the environment that make gave release-6's
+stages (read from its router process), wrote a database byte for byte
+that of release-6 (SHA-256 6fbb8bb9...). ``make cts THREADS=8`` in the
+clone at 1a96d80 then remade that stage alone, since its stamp had
+changed (no earlier stamp changed), and its database was again byte for
+byte release-6's, so the later stages' stamps, which hash the databases,
+stay as they were.
+
 The fabric-reset fault
 ----------------------
 

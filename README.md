@@ -87,9 +87,8 @@ command's release bars (`--release`, under which any open item fails), in
 the functional and shift modes on the routed, finished block and its GDS,
 with the locked limits compared, the die area goal met and the record of
 runs/signoff.csv judged, and every one of the project's own scripts and
-the four-state reset check passed. No item of the 1.0 GHz block is
-pending ([signoff/pending](signoff/pending) holds only the grade's
-record). Release 1.0 has its own
+the four-state reset check passed. No item of the 1.0 GHz block was
+pending. Release 1.0 has its own
 uninterrupted run, release-2, with the same sign-off result; its IR view
 was wrong (below). The flow files that the 1.0 GHz build reads changed
 for the 1.1 GHz grade at commit cabccd6; release-4, `make signoff
@@ -104,11 +103,12 @@ figures of the release-3 build (a hold slack of 10.1 ps; before, the
 
 The 1.1 GHz grade is **not signed off** (section "The 1.1 GHz grade"):
 its release run release-g4 gave `SIGNOFF FAIL pangani_wpc_1100: 26
-passed; failed: gatesim, clocks, record`. The first two stand in
-[signoff/pending](signoff/pending) with their figures; the third was the
-pending row for the grade's missing record, which that run wrote. Judged
-again with the pending list of this commit, the same build gives `SIGNOFF
-OPEN pangani_wpc_1100: 27 passed; open: gatesim, clocks`.
+passed; failed: gatesim, clocks, record`. The record was written by that
+run; the other two items are repaired in the RTL (d0d676b, the hold line)
+and the grade's clock tree stage (d79b354, the leaf moves), so
+[signoff/pending](signoff/pending) is empty. Neither block has been judged
+at a commit that holds those repairs: the release runs release-6 (the
+1.0 GHz block) and release-g5 (the grade) are under way (Releases).
 
 A fault of both blocks was found with the grade: after a fabric-only reset
 (`s_hresetn` alone), `STATUS.ready` can stay low, and every `CMD` write be
@@ -214,7 +214,7 @@ The budget (doc/plan.rst, section 13) found every path that fails at
 909 ps on release-3 to carry 25 to 94 ps of clock skew against it, and the
 data paths to fit without it. The trials (runs/grade_1100.rst) closed the
 clock at global route with the flow as it stands; area proved the narrow
-margin. The grade differs from the 1.0 GHz block in two settings:
+margin. The grade differs from the 1.0 GHz block in these settings:
 
 - hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which
   kept global route at 54.4% of the core instead of 54.7%;
@@ -222,6 +222,10 @@ margin. The grade differs from the 1.0 GHz block in two settings:
   edge, where the 1.0 GHz block's bound counts the port's input delay
   from the mean `cclk` arrival and ignores the capturing latency (a miss
   of up to 36 ps at 909 ps);
+- the clock tree stage moves a `cclk` leaf buffer whose registers arrive
+  more than 30 ps after the mean at SS onto a nearer branch of the same
+  buffered tree, where that narrows the spread (`flow/clock_leaves.tcl`),
+  for the port skew that release-g4 missed;
 - nothing else: the smaller tree clusters, early launch registers, a
   utilization limit on setup repair, lane regions and an incremental ECO
   were each tried and not kept, with the reason in the record.
@@ -234,18 +238,18 @@ met the clock: at 909 ps and SS the ECO stage report gives `cclk` setup
 9.1% SLVT; the sign-off command's setup and hold, IR drop (1.95% VSS),
 routing, DRC, LVS, equivalence, crossings, bench (4.4 Gb/s, latency 6),
 coverage and mutant checks passed, as did the project's own scripts
-(Targets and results, last column). Two items failed and stand in
-[signoff/pending](signoff/pending):
+(Targets and results, last column). Two items failed, each repaired since:
 
 - port skew of `cclk` at SS, 45.8 ps against the 45.45 ps that the
   sign-off command allows at 909 ps: two of 3,155 port registers
   arrive late, the worst `u_lms.update_step[11]` at 298.6 ps against a
-  mean of 252.8 ps. An ECO that hangs them on an earlier branch of the
-  tree is the planned repair, not yet built.
+  mean of 252.8 ps. Five leaves of one branch buffer, 30 to 60 um
+  from it, were 29 to 46 ps late; the clock tree stage now moves such
+  leaves (run leaves-3: 47.0 to 33.7 ps on release-g4's tree).
 - the gate-level `fabric_reset` runs (seeds 1 and 3, both netlists): the
   fabric-reset fault of the RTL (Status), which the grade's faster
-  `cclk` shows with the bench's 400 MHz `s_hclk`. Its fix changes the RTL
-  of both blocks.
+  `cclk` shows with the bench's 400 MHz `s_hclk`. The hold line of the
+  command link fixes it in the RTL of both blocks.
 
 The grade's views were built (section 11 of the integration notes gives
 its insertion delays, power, IR drop and Liberty load ranges), and its
@@ -312,15 +316,21 @@ database into `build/pangani_wpc/views/`. The integration notes, section
 Release 1.1 (the 1.1 GHz grade) is not released. Its release run
 release-g4, a fresh clone of commit 4c01310 at 8 threads, ran through
 without a stop and failed two items, the port skew of `cclk` and the
-gate-level `fabric_reset` runs (section "The 1.1 GHz grade"); they stand in
-[signoff/pending](signoff/pending). The 1.0 GHz block of the grade's flow,
-commit cabccd6, was signed off again by release-4 with the figures and
-final database of 1.0.1, and that stood up to commit 6ca6c40, since no
-file that the 1.0 GHz build reads changed in between. Every release so far
-has the fabric-reset fault of the Status section, with `s_hclk` below about
-385 MHz at 1.0 GHz. The commit after 6ca6c40 fixes it in the RTL, which
-both blocks read, so from it on neither block is signed off until its
-release run has been made again from a fresh clone.
+gate-level `fabric_reset` runs (section "The 1.1 GHz grade"), both
+repaired since. The 1.0 GHz block of the grade's flow, commit cabccd6,
+was signed off again by release-4 with the figures and final database of
+1.0.1, and that stood up to commit 6ca6c40, since no file that the
+1.0 GHz build reads changed in between. Every release so far has the
+fabric-reset fault of the Status section, with `s_hclk` below about
+385 MHz at 1.0 GHz. Commit d0d676b fixes it in the RTL, which both
+blocks read, so from it on neither block is signed off until its release
+run has been made again from a fresh clone. Those runs are under way:
+release-6 (`make signoff THREADS=8 SIGNOFF_ARGS=--release`, a fresh
+clone of d0d676b) and release-g5 (`make signoff GRADE=1100 THREADS=8
+SIGNOFF_ARGS="--release --record"`, a fresh clone of d79b354, pulled to
+1a96d80, which changed only the pending list and documents, during its
+detailed route). Their stage figures so far are in
+[runs/grade_1100.rst](runs/grade_1100.rst).
 
 Release 1.0.1 is commit d31e9d7. Its run is release-3
 ([runs/release_2.rst](runs/release_2.rst)): `make signoff THREADS=8
