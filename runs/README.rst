@@ -79,9 +79,10 @@ release-g4  sign-off, FAIL,   20     +19.2      +14.7     0          +10.6      
             909 ps, 4c01310
 leaves-3    clock tree,       20     -          -         -          -          -         -      -           grade_1100.rst
             leaf moves
-release-6   ECO, d0d676b      20     +38.6      +11.3     0          +9.7       0         0      -           grade_1100.rst
-release-g5  detailed route,   20     +13.7      +17.2     0          +8.0       0         0      7,173       grade_1100.rst
-            909 ps, d79b354
+release-6   views, no         20     +38.6      +11.3     0          +9.7       0         0      -           grade_1100.rst
+            sign-off
+release-g5  views, sign-off   20     +13.7      +17.2     0          +8.0       0         0      7,173       grade_1100.rst
+            running, 909 ps
 ==========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
 
 The rows from grt-e1 on marked 909 ps are of the 1.1 GHz grade, with
@@ -97,8 +98,9 @@ it on the port skew of ``cclk`` and the gate-level ``fabric_reset`` runs.
 leaves-3 is a trial of the leaf moves on release-g4's clock tree stage
 database, which took the largest distance of a ``cclk`` register from the
 mean at SS from 47.0 to 33.7 ps. release-6 and release-g5 are the release
-runs of both blocks on the RTL with the hold line; the rows give the last
-stage that each had reached when this table was written.
+runs of both blocks on the RTL with the hold line; release-6's row gives
+its ECO stage and release-g5's its detailed route stage. Both were built to
+their views; their sign-off is not made (runs/grade_1100.rst).
 
 The TNS of grt-1 is that of the path delay group, all of it on the request
 feedthroughs, whose bound missed the clock latency. place-1 used the plan's

@@ -512,6 +512,44 @@ changed (no earlier stamp changed), and its database was again byte for
 byte release-6's, so the later stages' stamps, which hash the databases,
 stay as they were.
 
+The ends of both runs, as far as this session reached:
+
+- release-g5's ECO stage ended at 10:05 and its finishing stage at 10:17
+  (router check passed). Its ``make signoff`` then stopped at the sign-off
+  command at once: ``SIGNOFF ERROR: CI and releases compare figures with
+  the record; write it in a run of your own``, that is, ``--release`` and
+  ``--record`` may not be given together. The project's own scripts ran:
+  insertion delay (latest sink 282.8 ps ``cclk``, 277.6 ps ``hclk`` at
+  SS), SLVT share 8.9%, utilization 53.78%, pins (0 faults), pair
+  abutment, Liberty agreement (8.5, 5.8 and 5.4 ps), scan flush (8 chains,
+  4,384 flops), the four-state reset check and the pin order comparison
+  with release 1.0.1 (equal) passed; **feedthrough failed**: the
+  clock-to-request match at SS is 21.9 ps against 20 ps, on
+  ``s_haddr[4]`` to ``n_haddr[4]`` (129.2 ps against the clock
+  feedthrough's 107.3 ps). A path report on the final database with the
+  SS SPEF view shows the same three ``BUFx12`` stages as ``s_haddr[5]``'s
+  chain, 135.6 ps from the input delay to ``n_haddr[4]`` against 114.8 ps
+  for ``s_haddr[5]``, with 9.7 and 13.2 fF on its two inner wires where
+  ``s_haddr[5]`` has 7.3 and 8.4 fF: the router took a longer way for that chain in the ECO's full
+  reroute. Not repaired; it stands in signoff/pending.
+- release-g5's sign-off was started again by hand at 11:32 in the same
+  clone, ``signoff run signoff/pangani_wpc_1100.toml -j 8 --record``,
+  and had not ended when this record was written.
+- release-6, resumed at 1a96d80 with ``make signoff THREADS=8
+  SIGNOFF_ARGS="--release --record"`` at 10:27, remade its clock tree
+  stage only (the same database) and ran its finishing stage (10:37) and
+  views, and stopped at the sign-off command with the same ``SIGNOFF
+  ERROR``. Its own scripts: insertion delay (306.0 ps ``cclk``, 301.0 ps
+  ``hclk`` at SS), feedthrough (179.7 ps south, match 15.9 ps), SLVT 8.9%,
+  pins, pair abutment, Liberty agreement (8.2, 5.8 and 5.7 ps), scan flush
+  and the reset check passed; **utilization failed** at 53.33%, under the
+  band of 53.5% to 54.5% (release-3: 53.96%). Its sign-off command run is
+  not made yet.
+
+So neither block is signed off at the commit with the hold line: the
+grade's sign-off run was under way, the 1.0 GHz block's not started, and
+each has an own-script miss listed in signoff/pending.
+
 The fabric-reset fault
 ----------------------
 

@@ -106,9 +106,15 @@ its release run release-g4 gave `SIGNOFF FAIL pangani_wpc_1100: 26
 passed; failed: gatesim, clocks, record`. The record was written by that
 run; the other two items are repaired in the RTL (d0d676b, the hold line)
 and the grade's clock tree stage (d79b354, the leaf moves), so
-[signoff/pending](signoff/pending) is empty. Neither block has been judged
-at a commit that holds those repairs: the release runs release-6 (the
-1.0 GHz block) and release-g5 (the grade) are under way (Releases).
+no pending row names them. Neither block has been judged by the sign-off
+command at a commit that holds those repairs. The release runs release-6
+(the 1.0 GHz block) and release-g5 (the grade) built both blocks to their
+views, and each stopped at the sign-off command, which does not take
+`--release` and `--record` together (Releases). Their own scripts each
+have one miss, listed in [signoff/pending](signoff/pending): the 1.0 GHz
+block's utilization is 53.33%, under the band of 53.5% to 54.5%, and the
+grade's clock-to-request match is 21.9 ps of 20 ps at SS on the
+`s_haddr[4]` feedthrough, whose wires the ECO's reroute made longer.
 
 A fault of both blocks was found with the grade: after a fabric-only reset
 (`s_hresetn` alone), `STATUS.ready` can stay low, and every `CMD` write be
@@ -281,7 +287,7 @@ OpenROAD-flow-scripts.
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | the flow through detailed placement, the floorplan check and its bad case, `signoff run --only lock,design,bench,mutants,coverage` and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | the flow stage by stage into `build/pangani_wpc/`, one database per stage |
-| `make signoff` | the block from a clean checkout to GDS and views, the whole `signoff run`, the project's own scripts (`make check-own`) and the four-state reset check; `SIGNOFF_ARGS=--release` applies the command's release bars |
+| `make signoff` | the block from a clean checkout to GDS and views, the whole `signoff run`, the project's own scripts (`make check-own`) and the four-state reset check; `SIGNOFF_ARGS=--release` applies the command's release bars, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv (not both in one run) |
 | `make pictures` | the unit and routed pictures of the final block into `runs/` |
 | `make ... GRADE=1100` | any target above for the 1.1 GHz grade, into `build/pangani_wpc_1100/`, with `signoff/pangani_wpc_1100.toml`; its `make signoff` also compares the pin order with release 1.0.1's (`make check-grade-pins`) |
 | `make check-own-bad` | each own script on its bad input, where it must fail (`make check-grade-pins-bad GRADE=1100` for the pin order comparison) |
@@ -324,13 +330,18 @@ was signed off again by release-4 with the figures and final database of
 fabric-reset fault of the Status section, with `s_hclk` below about
 385 MHz at 1.0 GHz. Commit d0d676b fixes it in the RTL, which both
 blocks read, so from it on neither block is signed off until its release
-run has been made again from a fresh clone. Those runs are under way:
-release-6 (`make signoff THREADS=8 SIGNOFF_ARGS=--release`, a fresh
-clone of d0d676b) and release-g5 (`make signoff GRADE=1100 THREADS=8
-SIGNOFF_ARGS="--release --record"`, a fresh clone of d79b354, pulled to
-1a96d80, which changed only the pending list and documents, during its
-detailed route). Their stage figures so far are in
-[runs/grade_1100.rst](runs/grade_1100.rst).
+run has been made again from a fresh clone. Those runs are release-6
+(`make signoff THREADS=8`, a fresh clone of d0d676b, held after its ECO
+stage so that its finishing stage would not meet the grade's reroute in
+memory, then moved to 1a96d80, where its clock tree stage gave the same
+database byte for byte) and release-g5 (`make signoff GRADE=1100
+THREADS=8`, a fresh clone of d79b354, pulled to 1a96d80 during its
+detailed route; the commits between change no flow input). Both were given
+`SIGNOFF_ARGS="--release --record"`, which the sign-off command refuses
+(`SIGNOFF ERROR: ... write it in a run of your own`): the record is
+renewed in a run of its own (`SIGNOFF_ARGS=--record`), and the release
+bars are applied in another. Their stage figures, own-script results and
+misses are in [runs/grade_1100.rst](runs/grade_1100.rst).
 
 Release 1.0.1 is commit d31e9d7. Its run is release-3
 ([runs/release_2.rst](runs/release_2.rst)): `make signoff THREADS=8
