@@ -532,9 +532,16 @@ The ends of both runs, as far as this session reached:
   for ``s_haddr[5]``, with 9.7 and 13.2 fF on its two inner wires where
   ``s_haddr[5]`` has 7.3 and 8.4 fF: the router took a longer way for that chain in the ECO's full
   reroute. Not repaired; it stands in signoff/pending.
-- release-g5's sign-off was started again by hand at 11:32 in the same
-  clone, ``signoff run signoff/pangani_wpc_1100.toml -j 8 --record``,
-  and had not ended when this record was written.
+- release-g5's sign-off was started again by hand in the same clone,
+  ``signoff run signoff/pangani_wpc_1100.toml -j 8 --record``. It gave
+  ``SIGNOFF FAIL pangani_wpc_1100 (not signed off): 27 passed; failed:
+  electrical``. ``clocks`` passed (the port skew that release-g4 missed)
+  and ``gatesim`` passed all 24 items (the ``fabric_reset`` runs that
+  release-g4 failed). ``electrical`` failed on one pin's slew at SS,
+  ``_58292_/B`` at 323.5 ps against 320 ps, in both modes. Figures: setup
+  +11.9 ps, hold +9.7 ps, power 88.7 mW, wire 352,210 um, cell area
+  7,172.8 um2; they were written to runs/signoff.csv (the record check is
+  N/A in a recording run).
 - release-6, resumed at 1a96d80 with ``make signoff THREADS=8
   SIGNOFF_ARGS="--release --record"`` at 10:27, remade its clock tree
   stage only (the same database) and ran its finishing stage (10:37) and
@@ -547,8 +554,9 @@ The ends of both runs, as far as this session reached:
   not made yet.
 
 So neither block is signed off at the commit with the hold line: the
-grade's sign-off run was under way, the 1.0 GHz block's not started, and
-each has an own-script miss listed in signoff/pending.
+grade misses one slew and its feedthrough match, the 1.0 GHz block's
+sign-off run is not made and its utilization is under the band; each miss
+is listed in signoff/pending.
 
 The fabric-reset fault
 ----------------------
