@@ -530,8 +530,12 @@ The ends of both runs, as far as this session reached:
   SS SPEF view shows the same three ``BUFx12`` stages as ``s_haddr[5]``'s
   chain, 135.6 ps from the input delay to ``n_haddr[4]`` against 114.8 ps
   for ``s_haddr[5]``, with 9.7 and 13.2 fF on its two inner wires where
-  ``s_haddr[5]`` has 7.3 and 8.4 fF: the router took a longer way for that chain in the ECO's full
-  reroute. Not repaired; it stands in signoff/pending.
+  ``s_haddr[5]`` has 7.3 and 8.4 fF. The stage figures of the build read
+  128.6 ps for that chain at global route, 135.6 ps after the detailed
+  route, and 135.6 ps again after the ECO's full reroute, whose router
+  follows the same guides: the longer way was taken in the detailed
+  route stage (an earlier reading of this record put it on the ECO).
+  Not repaired in release-g5; it stands in signoff/pending.
 - release-g5's sign-off was started again by hand in the same clone,
   ``signoff run signoff/pangani_wpc_1100.toml -j 8 --record``. It gave
   ``SIGNOFF FAIL pangani_wpc_1100 (not signed off): 27 passed; failed:

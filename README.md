@@ -114,7 +114,8 @@ views, and each stopped at the sign-off command, which does not take
 have one miss, listed in [signoff/pending](signoff/pending): the 1.0 GHz
 block's utilization is 53.33%, under the band of 53.5% to 54.5%, and the
 grade's clock-to-request match is 21.9 ps of 20 ps at SS on the
-`s_haddr[4]` feedthrough, whose wires the ECO's reroute made longer. The grade's sign-off run, made again with
+`s_haddr[4]` feedthrough, whose middle-to-north wire the detailed route
+made longer. The grade's sign-off run, made again with
 `--record`, gave `SIGNOFF FAIL pangani_wpc_1100: 27 passed; failed:
 electrical` (one pin's slew, 323.5 ps of 320 ps at SS); its port skew and
 gate-level runs, which release-g4 failed, passed.
