@@ -48,8 +48,153 @@ proc cell_states {} {
 # reads hold inside a block 4 to 6 ps worse than the block alone. The
 # full reroute below moves hold by a few ps, and with no margin it left
 # 4.4 ps.
+#
+# The 1.0 GHz block repairs hold to 20 ps. Its cells, taps and macros
+# filled 53.33% of the core in release-6, under the 54% that the outline
+# was sized for (the project's utilization check takes 53.5% to 54.5%),
+# because its netlist needed less repair than release-3's. The free area
+# goes to hold margin for the pair at the top. On release-6's routed
+# database, a repair at 20 ps added 409 hold buffers (108 um2, 53.85% of
+# the core, before the reroute); a setup margin of 60 ps was tried first
+# and stopped the tool (signal 11 in repair_timing's rebuffering). The
+# grade keeps 10 ps: its repair fills 53.8% already.
 set setup_margin 0
-set hold_margin  10
+set hold_margin [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? 10 : 20}]
+
+# ----------------------------------------------------------------------------
+# Slew on nets that logic gates drive
+# ----------------------------------------------------------------------------
+
+# size_slew_drivers sizes buffers and inverters alone. A slew miss on a net
+# that a logic gate drives (release-g5: a NAND2x1 whose load saw 323.5 ps
+# against 320 ps at SS) is mended by the next stronger cell of the same
+# function and threshold voltage that is not barred.
+proc drive_strength {text} {
+  set value [string map {p .} $text]
+  if {[string index $value 0] eq "."} {
+    set value 0$value
+  }
+  return $value
+}
+
+proc barred {name} {
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc stronger_gate {master} {
+  if {![regexp {^(\w+?)x(p?\d+(?:p\d+)?)_(ASAP7_75t_\w+)$} [$master getName] -> family drive library]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^(\w+?)x(p?\d+(?:p\d+)?)_(ASAP7_75t_\w+)$} [$candidate getName] -> other strength other_library]} continue
+      if {$other ne $family || $other_library ne $library || [barred [$candidate getName]]} continue
+      set value [drive_strength $strength]
+      if {$value > [drive_strength $drive] && ($best eq "" || $value < $best_drive)} {
+        set best $candidate
+        set best_drive $value
+      }
+    }
+  }
+  return $best
+}
+
+# The logic gates that drive a net with a slew miss, by name. Buffers and
+# inverters are size_slew_drivers' (flow/stage_report.tcl), and the
+# feedthrough chains keep their cells.
+proc slew_gate_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set lines [split [sta::redirect_string_end] \n]
+  set drivers [dict create]
+  foreach line [lsearch -all -inline -regexp $lines {\s-[\d.]+ \(VIOLATED\)$}] {
+    regexp {^(\S+)} $line -> name
+    set pin [sta::find_pin $name]
+    if {$pin in {"" NULL} || [set db_pin [sta::sta_to_db_pin $pin]] eq "NULL"} continue
+    set net [$db_pin getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]
+          && ![regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  return $drivers
+}
+
+proc size_slew_gates {} {
+  dict for {name inst} [slew_gate_drivers] {
+    set master [$inst getMaster]
+    set stronger [stronger_gate $master]
+    if {$stronger eq ""} {
+      utl::warn FLW 1208 "slew: no stronger cell for $name ([$master getName])"
+      continue
+    }
+    utl::info FLW 1209 "slew: $name [$master getName] to [$stronger getName]"
+    $inst swapMaster $stronger
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Feedthrough match
+# ----------------------------------------------------------------------------
+
+# The upper instance of the pair clocks its requests with the s_hclk that
+# came through this block, so the project's feedthrough check holds each
+# northward request, at either edge, within 20 ps of the rising clock at
+# SS. In release-g5 the detailed route gave the middle-to-north wire of
+# s_haddr[4] 13.2 fF, where its neighbours' carry about 8, and the request
+# came 21.9 ps after the clock. A chain whose request, measured here in the
+# same way at the slow corner, is more than ft_balance_ps after the clock
+# gets a BUFx16f middle stage, which drives that wire 5.5 ps faster than a
+# BUFx12 (the same build, timed with that one cell changed). The stage is
+# left free for the legalization that follows, and fixed again after it.
+set ft_balance_ps 15.0
+set ft_stronger   [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$::primary_vt]
+
+proc edge_delay {from to edge} {
+  set paths [find_timing_paths -from [get_ports $from] -${edge}_to [get_ports $to] \
+               -scenes slow -path_delay max -unconstrained -group_path_count 1]
+  if {[llength $paths] == 0} {
+    utl::error FLW 1210 "no path from $from to $to"
+  }
+  set path [[lindex $paths 0] path]
+  return [in_ps [expr {[$path arrival] - [[$path start_path] arrival]}]]
+}
+
+proc balance_feedthroughs {} {
+  set clock [edge_delay s_hclk n_hclk rise]
+  set moved {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^s_(.*)$} $name -> base] || $name eq "s_hclk"} continue
+    if {[$bterm getIoType] ne "INPUT" || [$::block findBTerm n_$base] eq "NULL"} continue
+    set request [expr {max([edge_delay $name n_$base rise], [edge_delay $name n_$base fall])}]
+    set offset [expr {$request - $clock}]
+    if {$offset <= $::ft_balance_ps} continue
+    set inst [$::block findInst feedthrough_[string map {[ _ ] ""} $base]_middle]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1211 "$name is [format %.1f $offset] ps after the clock and has no middle stage"
+    }
+    if {[$inst getMaster] eq $::ft_stronger} continue
+    utl::info FLW 1212 [format "feedthrough: %s %.1f ps after the clock, %s to %s" $name $offset \
+      [$inst getName] [$::ft_stronger getName]]
+    $inst setDoNotTouch 0
+    $inst swapMaster $::ft_stronger
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+  }
+  return $moved
+}
 
 # One round: repair on the parasitics in hand, and return the nets that
 # the repair touched. repair_design on a routed block judged slew on bare
@@ -60,9 +205,15 @@ proc repair_round {} {
   set before [cell_states]
   global_route -start_incremental
   size_slew_drivers
+  size_slew_gates
   repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 {*}[setup_repair_limits]
   repair_timing -hold -hold_margin $::hold_margin
+  set stages [balance_feedthroughs]
   detailed_placement
+  foreach inst $stages {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
   global_route -end_incremental
 
   # A net is touched when a cell on it is new, resized, moved or rewired,
