@@ -187,22 +187,23 @@ The SoC balances its clock to the two instances with the insertion delay
 of each tree, from the clock pin to the clock pins of the registers and
 SRAMs. The table below gives the earliest and latest sink at each corner,
 with the routed parasitics of the final block, as the project's own check
-``insertion_delay`` measured them in the release run (release-3). The SRAM clock pins are timed with the
+``insertion_delay`` measured them in the 1.0 GHz block's release run of release 1.1
+(release-7). The SRAM clock pins are timed with the
 macros' typical-only models at every corner, so their arrivals rest on an
 estimate.
 
 ======  ==============================  ==========  ==========
 Corner  Clock and sinks                 Earliest    Latest
 ======  ==============================  ==========  ==========
-SS      ``cclk``, 3,160 registers       222.1 ps    293.0 ps
-SS      ``cclk``, 12 SRAM pins          276.2 ps    300.6 ps
-SS      ``s_hclk``, 1,240 registers     231.7 ps    261.4 ps
-TT      ``cclk``, 3,160 registers       170.5 ps    237.3 ps
-TT      ``cclk``, 12 SRAM pins          216.8 ps    238.5 ps
-TT      ``s_hclk``, 1,240 registers     177.0 ps    204.0 ps
-FF      ``cclk``, 3,160 registers       142.0 ps    207.7 ps
-FF      ``cclk``, 12 SRAM pins          182.6 ps    204.9 ps
-FF      ``s_hclk``, 1,240 registers     147.4 ps    172.6 ps
+SS      ``cclk``, 3,162 registers       225.9 ps    291.4 ps
+SS      ``cclk``, 12 SRAM pins          247.2 ps    304.6 ps
+SS      ``s_hclk``, 1,240 registers     235.6 ps    300.7 ps
+TT      ``cclk``, 3,162 registers       175.2 ps    236.9 ps
+TT      ``cclk``, 12 SRAM pins          189.9 ps    245.5 ps
+TT      ``s_hclk``, 1,240 registers     178.8 ps    227.5 ps
+FF      ``cclk``, 3,162 registers       147.1 ps    207.6 ps
+FF      ``cclk``, 12 SRAM pins          158.2 ps    213.6 ps
+FF      ``s_hclk``, 1,240 registers     146.1 ps    187.4 ps
 ======  ==============================  ==========  ==========
 
 The Liberty views carry the same trees as ``min_clock_tree_path`` and
@@ -214,15 +215,15 @@ The Liberty views carry the same trees as ``min_clock_tree_path`` and
 The upper instance of a pair sees its clock, reset and requests through
 the lower one. The table below gives the feedthrough delays of the lower
 instance, with a ``BUFx4`` driver and a 5 fF load, as the project's own
-check ``feedthrough`` measured them in the release run. The clock-to-request match is the
+check ``feedthrough`` measured them in release-7. The clock-to-request match is the
 largest difference between the rising ``s_hclk`` to ``n_hclk`` delay and
 either edge of any request feedthrough.
 
 ======  ==============  ==============  ==============  ===============
 Corner  Clock           Worst request   Worst response  Match
 ======  ==============  ==============  ==============  ===============
-SS      109.2 ps        125.7 ps        180.6 ps        16.5 ps
-FF       66.9 ps         76.1 ps        103.9 ps        9.2 ps
+SS      111.4 ps        124.2 ps        180.5 ps        12.8 ps
+FF       68.9 ps         75.5 ps        107.1 ps        8.2 ps
 ======  ==============  ==============  ==============  ===============
 
 The limits are 200 ps for every feedthrough and 20 ps for the match.
@@ -398,24 +399,24 @@ pins. In a hierarchy the limit is shared out between the levels, because
 their drops add. The SoC grid must therefore keep its own drop to the M9
 pins within what is left after the block's share.
 
-The table below gives the figures of the sign-off command in the release
-run on the sustained workload (``test=workload``, 15.4 us of traffic at 4.0 Gb/s) at the typical
+The table below gives the figures of the sign-off command in release-7,
+the 1.0 GHz block's release run of release 1.1, on the sustained workload (``test=workload``, 15.4 us of traffic at 4.0 Gb/s) at the typical
 corner, with the routed parasitics.
 
 ==========================  ==========  ===================================
 Figure                      Value       Basis
 ==========================  ==========  ===================================
-Total power                 81.5 mW     cells and SRAMs
-Standard cells              20.2 mW     clock tree, registers and logic
+Total power                 81.1 mW     cells and SRAMs
+Standard cells              19.7 mW     clock tree, registers and logic
 SRAMs, models               33.3 mW     estimate, typical-only SRAM models
 SRAMs, added                28.0 mW     estimate, 4 mW and 3 mW a macro
 Leakage                     1.1 mW      typical corner, in the above
-VDD drop, worst             12.0 mV     1.71% of 0.7 V
-VSS rise, worst             12.4 mV     1.77% of 0.7 V
+VDD drop, worst             12.1 mV     1.73% of 0.7 V
+VSS rise, worst             12.8 mV     1.82% of 0.7 V
 ==========================  ==========  ===================================
 
-The block therefore takes up to 1.77 of the 2% per rail, and about 0.2%
-(1.6 mV) is left for the SoC grid down to the M9 pins if the chain is held
+The block therefore takes up to 1.82 of the 2% per rail, and about 0.18%
+(1.2 mV) is left for the SoC grid down to the M9 pins if the chain is held
 to 2% end to end. The SRAM figures are estimates, because the macros have
 typical-only models without characterized power. The specification adds
 4 mW for each ring macro and 3 mW for each table macro to the power that
@@ -424,23 +425,22 @@ rail by rail on the same basis and shows where the worst drop lies. It
 names the database and run that it came from, and the sign-off command's
 figures above remain the signed-off ones.
 
-The IR report of the release run agrees with the sign-off command within
-0.3 mV, as the table below shows. Its worst points are the supply nodes
-of two lane table SRAMs, where each macro's whole estimated current
-(8.5 mW) is taken. Its standard cells draw 25.5 mW against the 20.2 mW of
+The IR report of release-7 agrees with the sign-off command within
+0.1 mV, as the table below shows. Its worst points lie at standard cells
+near a ``cclk`` tree buffer at about (76.5, 84) um, where the sign-off
+command also finds them; the worst SRAM supply node reads 11.8 mV (VDD)
+and 12.3 mV (VSS). Its standard cells draw 24.9 mW against the 19.7 mW of
 the sign-off command, because its activity comes from a zero-delay
-gate-level simulation of 2,048 cycles, and it still reads slightly less.
-It gives M8 and M9 0.34 and 0.36 ohm a square where the sign-off command
-gives 0.401, which may account for that; this was not tried. The IR report of release 1.0 read 18.7 mV and
-19.5 mV, because its solver session counted each SRAM's model power
-twice; release 1.0.1 corrected it (the run records, release-2 and
+gate-level simulation of 2,048 cycles. The IR report of release 1.0 read
+18.7 mV and 19.5 mV, because its solver session counted each SRAM's model
+power twice; release 1.0.1 corrected it (the run records, release-2 and
 release-3).
 
 ======  ===================  =====================  ======================
-Rail    Sign-off command     IR report, worst       IR report, worst cell
+Rail    Sign-off command     IR report, worst       IR report, worst SRAM
 ======  ===================  =====================  ======================
-VDD     12.0 mV (1.71%)      11.8 mV (1.68%), SRAM  9.1 mV (1.30%)
-VSS     12.4 mV (1.77%)      12.2 mV (1.74%), SRAM  9.5 mV (1.35%)
+VDD     12.1 mV (1.73%)      12.0 mV (1.72%), cell  11.8 mV (1.68%)
+VSS     12.8 mV (1.82%)      12.8 mV (1.82%), cell  12.3 mV (1.75%)
 ======  ===================  =====================  ======================
 
 9. Scan
@@ -576,17 +576,15 @@ constraints time ``cclk`` at 909 ps.
 Zone clock (``cclk``)          Views
 =============================  ==========================================
 up to 1.0 GHz                  release 1.0.1 (``build/pangani_wpc/``)
-above 1.0 GHz, up to 1.1 GHz   the grade, once signed off
+above 1.0 GHz, up to 1.1 GHz   release 1.1, the grade (``build/pangani_wpc_1100/``)
 =============================  ==========================================
 
-The grade is not signed off at this revision (the README, section "The
-1.1 GHz grade"): its release run, release-g4 at commit 4c01310, failed the
-port skew of ``cclk`` by 0.35 ps and the gate-level ``fabric_reset``
-runs, the fault of section 5, which at 909 ps appears with ``s_hclk`` at
-400 MHz. Its views are complete and their figures are below, from that
-run, for planning; they are not signed off. Its functional constraints
-differ from the 1.0 GHz block's in one bound, that of ``scan_en`` into
-``hclk``, which counts from the launching edge.
+The grade is signed off in release 1.1: its run release-g6 gave ``SIGNOFF
+PASS pangani_wpc_1100: 29 passed`` under the release bars, with every
+project script passing (the README, section "Releases"). Its figures below
+are that run's. Its functional constraints differ from the 1.0 GHz
+block's in one bound, that of ``scan_en`` into ``hclk``, which counts from
+the launching edge.
 
 The clock insertion delay of the grade, earliest and latest sink, with
 the routed parasitics, by the project's own check ``insertion_delay``:
@@ -594,22 +592,23 @@ the routed parasitics, by the project's own check ``insertion_delay``:
 ======  ==============================  ==========  ==========
 Corner  Clock and sinks                 Earliest    Latest
 ======  ==============================  ==========  ==========
-SS      ``cclk``, 3,160 registers       231.0 ps    309.2 ps
-SS      ``cclk``, 12 SRAM pins          245.2 ps    317.7 ps
-SS      ``s_hclk``, 1,240 registers     210.1 ps    259.6 ps
-TT      ``cclk``, 3,160 registers       177.3 ps    251.2 ps
-TT      ``cclk``, 12 SRAM pins          190.2 ps    256.3 ps
-TT      ``s_hclk``, 1,240 registers     158.9 ps    197.2 ps
-FF      ``cclk``, 3,160 registers       147.6 ps    220.2 ps
-FF      ``cclk``, 12 SRAM pins          159.9 ps    223.1 ps
-FF      ``s_hclk``, 1,240 registers     130.6 ps    164.9 ps
+SS      ``cclk``, 3,162 registers       235.0 ps    283.0 ps
+SS      ``cclk``, 12 SRAM pins          247.2 ps    279.0 ps
+SS      ``s_hclk``, 1,240 registers     228.5 ps    277.5 ps
+TT      ``cclk``, 3,162 registers       180.8 ps    216.5 ps
+TT      ``cclk``, 12 SRAM pins          190.0 ps    218.3 ps
+TT      ``s_hclk``, 1,240 registers     172.8 ps    213.2 ps
+FF      ``cclk``, 3,162 registers       150.4 ps    180.3 ps
+FF      ``cclk``, 12 SRAM pins          158.3 ps    184.8 ps
+FF      ``s_hclk``, 1,240 registers     142.3 ps    178.1 ps
 ======  ==============================  ==========  ==========
 
-The latest ``cclk`` register at every corner is
-``u_core.u_lms.update_step[11]``, the register that fails the port skew.
-The feedthrough delays at SS are 107.9 ps (clock), 125.1 ps (worst
-request) and 176.5 ps (worst response), with a match of 17.2 ps; at FF
-66.0, 75.6 and 102.4 ps, match 9.6 ps (``feedthrough``).
+The latest ``cclk`` register is a weight register,
+``u_core.u_weights.weight_group[1].tap[9].value[11]`` at SS and TT; the
+port skew of ``cclk`` that the sign-off command measured is 32.1 ps. The
+feedthrough delays at SS are 107.3 ps (clock), 122.8 ps (worst request)
+and 174.4 ps (worst response), with a match of 15.5 ps; at FF 65.5, 77.4
+and 101.4 ps, match 11.9 ps (``feedthrough``).
 
 Power and IR drop at 1.1 GHz, by the sign-off command on the sustained
 workload at 909 ps (``test=workload``, 14.1 us) at the typical corner,
@@ -619,21 +618,21 @@ macro and 3.3 mW for each table macro, added to the model power):
 ==========================  ==========  ===================================
 Figure                      Value       Basis
 ==========================  ==========  ===================================
-Total power                 89.5 mW     cells and SRAMs
-Standard cells              22.2 mW     clock tree, registers and logic
+Total power                 88.7 mW     cells and SRAMs
+Standard cells              21.4 mW     clock tree, registers and logic
 SRAMs                       67.3 mW     estimate: models and added figures
 Leakage                     1.1 mW      typical corner, in the above
-VDD drop, worst             13.1 mV     1.88% of 0.7 V, lane 1 table macro
-VSS rise, worst             13.6 mV     1.95% of 0.7 V, lane 2 table macro
+VDD drop, worst             13.9 mV     1.98% of 0.7 V, a ``cclk`` tree buffer
+VSS rise, worst             13.7 mV     1.96% of 0.7 V, lane 2 table macro
 ==========================  ==========  ===================================
 
-The block therefore takes up to 1.95 of the 2% per rail at 1.1 GHz, and
-leaves the SoC grid about 0.05% (0.4 mV) if the chain is held to 2% end
+The block therefore takes up to 1.98 of the 2% per rail at 1.1 GHz, and
+leaves the SoC grid about 0.02% (0.1 mV) if the chain is held to 2% end
 to end. The grade's IR report view (``pangani_wpc_ir.rpt``, section
-10.3) of the same run reads 12.9 mV (1.85%) on VDD and 13.4 mV (1.91%) on
-VSS, at the same two macros, with 95.8 mW in all: its standard cells draw
-28.4 mW against the sign-off command's 22.2 mW, from the zero-delay
-gate-level activity of 2,048 cycles, as in release 1.0.1.
+10.3) of the same build reads 13.81 mV (1.97%) on VDD and 13.44 mV
+(1.92%) on VSS, with 94.7 mW in all: its standard cells draw 27.3 mW
+against the sign-off command's 21.4 mW, from the zero-delay gate-level
+activity of 2,048 cycles, as in release 1.0.1.
 
 The Liberty views of the grade index their output tables over the same
 loads as those of section 10.1, in all six files (the late and early

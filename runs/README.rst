@@ -82,7 +82,11 @@ leaves-3    clock tree,       20     -          -         -          -          
 release-6   views, no         20     +38.6      +11.3     0          +9.7       0         0      -           grade_1100.rst
             sign-off
 release-g5  views, sign-off   20     +13.7      +17.2     0          +8.0       0         0      7,173       grade_1100.rst
-            running, 909 ps
+            FAIL, 909 ps
+release-7   sign-off, ECO     20     +41.9      +10.5     0          +15.0      0         0      7,189       grade_1100.rst
+            of 76548e4
+release-g6  sign-off, ECO     20     +13.0      +16.9     0          +9.4       0         0      7,174       grade_1100.rst
+            of 76548e4, 909
 ==========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
 
 The rows from grt-e1 on marked 909 ps are of the 1.1 GHz grade, with
@@ -100,7 +104,12 @@ database, which took the largest distance of a ``cclk`` register from the
 mean at SS from 47.0 to 33.7 ps. release-6 and release-g5 are the release
 runs of both blocks on the RTL with the hold line; release-6's row gives
 its ECO stage and release-g5's its detailed route stage. Both were built to
-their views; their sign-off is not made (runs/grade_1100.rst).
+their views; release-g5's sign-off run failed on one slew, and
+release-6's own utilization check failed (53.33%). release-7 and
+release-g6 continue those two builds from their routed databases with the
+ECO stage of 76548e4; their rows give the final stage report, and both
+passed the sign-off command under the release bars
+(runs/grade_1100.rst).
 
 The TNS of grt-1 is that of the path delay group, all of it on the request
 feedthroughs, whose bound missed the clock latency. place-1 used the plan's

@@ -562,6 +562,86 @@ grade misses one slew and its feedthrough match, the 1.0 GHz block's
 sign-off run is not made and its utilization is under the band; each miss
 is listed in signoff/pending.
 
+release-7 and release-g6: repairs in the ECO stage
+---------------------------------------------------
+
+The three misses of release-6 and release-g5 are repaired in the ECO
+stage (commit 76548e4, ``flow/eco.tcl``), so both blocks were built again
+from their routed databases, in the clones of release-6 and release-g5
+moved to 76548e4: their stamps, which hash each stage's inputs, left every
+stage before the ECO as it was. ``make eco`` ran in both side by side
+(begun at 15:21, 8 router threads each, router peaks 21.6 and 21.7 GB),
+then the finishing stages one after the other, then ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` in each. release-7 is the 1.0 GHz block
+and release-g6 the grade.
+
+- Slew on a net that a logic gate drives: the new ``size_slew_gates``
+  gives such a driver the next stronger cell of its function and
+  threshold voltage that is not barred. It changed one NAND2x1 to a NAND2x2
+  in each block (``_58291_`` in the grade, whose load ``_58292_/B`` was the
+  slew miss of release-g5; ``_58364_`` in the 1.0 GHz block). The stage
+  reports of both ECOs give no slew or capacitance miss.
+- Feedthrough match: chains whose request, timed by the flow at the slow
+  corner, came more than 15 ps after the rising clock got a ``BUFx16f``
+  middle stage: ten in the grade (``s_haddr[4]`` at 23.0 ps the worst, then
+  ``s_hwdata[15]`` at 19.2 ps) and two in the 1.0 GHz block
+  (``s_haddr[9]`` 16.8 ps, ``s_hsize[0]`` 15.9 ps). The grade's
+  ``s_haddr[4]`` feedthrough read 135.6 ps at slow in the stage reports
+  before the ECO and 129.0 ps after it; the northward spread at slow fell
+  from 20.6 to 13.9 ps.
+- Utilization of the 1.0 GHz block: hold repair to 20 ps inserted 409
+  buffers (1,595 endpoints under the margin at FF before repair), and the
+  cell area rose from 7,081.0 to 7,188.8 um2, 53.9% of the core in the
+  stage report. The full reroute left 15.0 ps of ``cclk`` hold at FF.
+
+===========================  ====  =========  =========  ==========  ===========  =====
+Run and stage                T     cclk       hclk       path delay  hold (FF)    Util.
+                                   setup SS   setup SS   setup SS    cclk/hclk    (%)
+===========================  ====  =========  =========  ==========  ===========  =====
+release-7 ECO                20    +41.9      +10.5      +46.6       +15.0/+17.9  53.9
+release-g6 ECO               20    +13.0      +16.9      +49.0       +11.1/+9.4   53.8
+===========================  ====  =========  =========  ==========  ===========  =====
+
+Both detailed routes ended with 0 violations (release-7: 6,440 nets
+touched by the repair, 2 h 04 min of routing; release-g6: 115 nets,
+1 h 54 min).
+
+The sign-off runs, each a ``make signoff`` that also ran the project's
+own scripts and the four-state reset check:
+
+- release-g6, ``SIGNOFF_ARGS=--record`` at 76548e4: ``SIGNOFF FAIL
+  pangani_wpc_1100: 27 passed; failed: electrical``, whose one failed item
+  was the pending row of release-g5's slew (``nothing fails under the
+  pending row ... remove the row``). Setup +13.0 ps, hold +9.4 ps, power
+  88.74 mW, wire 352,247 um, port skew 32.1 ps; written to
+  runs/signoff.csv. Own scripts all passed: insertion delay 283.0 ps
+  ``cclk`` and 277.5 ps ``hclk`` at SS, feedthrough 174.4 ps south with a
+  match of 15.5 ps at SS and 11.9 ps at FF (``s_haddr[4]``, 21.9 ps in
+  release-g5), SLVT 8.9%, utilization 53.78%, pins, pair abutment,
+  Liberty agreement 8.5, 6.2 and 5.4 ps, scan flush (8 chains, 4,384
+  flops), the reset check and the pin order comparison.
+- release-7, ``SIGNOFF_ARGS=--record`` at 76548e4: ``SIGNOFF PASS
+  pangani_wpc: 28 passed`` (record not applicable in a recording run).
+  Setup +10.5 ps, hold +15.0 ps, power 81.09 mW, wire 353,286 um; written
+  to runs/signoff.csv. Own scripts all passed: insertion delay 304.6 ps
+  ``cclk`` and 300.7 ps ``hclk`` at SS, feedthrough 180.5 ps south with a
+  match of 12.8 ps at SS and 8.2 ps at FF, SLVT 8.6%, utilization 53.85%,
+  pins, pair abutment, Liberty agreement 8.1, 6.2 and 5.4 ps, scan flush
+  and the reset check.
+- release-g6, ``SIGNOFF_ARGS=--release`` at ecb65d3 (pending rows removed,
+  grade record renewed): ``SIGNOFF PASS pangani_wpc_1100: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults``, and every own
+  script, the reset check and the pin order comparison passed with the
+  figures above; make ended with status 0.
+- release-7, ``SIGNOFF_ARGS=--release`` at 89eac44 (1.0 GHz record
+  renewed): ``SIGNOFF PASS pangani_wpc: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults``, and every own script and
+  the reset check passed with the figures of its ``--record`` run; make
+  ended with status 0.
+
+Both blocks are therefore signed off at the commit with the hold line;
+release 1.1 is commit 89eac44 (README, section "Releases").
+
 The fabric-reset fault
 ----------------------
 
