@@ -146,9 +146,10 @@ set crossing_max $cclk_period
 set_max_delay $crossing_max -ignore_clock_latency -from [get_ports crst_n]
 set_false_path -hold -from [get_ports crst_n]
 
-# s_hresetn also clears the compute end of every handshake through a reset
-# synchronizer. That path starts at the port's 1120 ps arrival, so its bound
-# adds one crossing allowance to it.
+# In the compute domain s_hresetn reaches only the clear pins of its reset
+# synchronizer, whose level the compute logic takes two flops later. That
+# path starts at the port's 1120 ps arrival, so its bound adds one crossing
+# allowance to it.
 set_max_delay [expr {$ahb_request_max + $crossing_max}] -ignore_clock_latency -from [get_ports s_hresetn] -to [get_clocks cclk]
 set_false_path -hold -from [get_ports s_hresetn] -to [get_clocks cclk]
 

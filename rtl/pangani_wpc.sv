@@ -73,30 +73,38 @@ module pangani_wpc #(
   // Resets
   // --------------------------------------------------------------------------
 
+  // Each domain takes the other's reset as data from the clocked level of
+  // its synchronizer, so that every register sees it in the same cycle.
   logic crst_sync_n;
   logic crst_seen_h_n;
-  logic hrst_seen_c_n;
+  logic crst_level_h_n;
+  logic hrst_level_c_n;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   wpc_reset_sync u_crst_sync_c (
-    .clk       (cclk),
-    .rst_in_n  (crst_n),
-    .test_mode (test_mode),
-    .rst_out_n (crst_sync_n)
+    .clk         (cclk),
+    .rst_in_n    (crst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (crst_sync_n),
+    .rst_level_n ()
   );
 
   wpc_reset_sync u_crst_sync_h (
-    .clk       (s_hclk),
-    .rst_in_n  (crst_n),
-    .test_mode (test_mode),
-    .rst_out_n (crst_seen_h_n)
+    .clk         (s_hclk),
+    .rst_in_n    (crst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (crst_seen_h_n),
+    .rst_level_n (crst_level_h_n)
   );
 
   wpc_reset_sync u_hrst_sync_c (
-    .clk       (cclk),
-    .rst_in_n  (s_hresetn),
-    .test_mode (test_mode),
-    .rst_out_n (hrst_seen_c_n)
+    .clk         (cclk),
+    .rst_in_n    (s_hresetn),
+    .test_mode   (test_mode),
+    .rst_out_n   (),
+    .rst_level_n (hrst_level_c_n)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // --------------------------------------------------------------------------
   // Fabric domain: AHB slave, registers, feedthrough
@@ -116,7 +124,8 @@ module pangani_wpc #(
   logic            pub_req;
   logic            pub_ack;
   logic [31:0]     pub_total;
-  logic            pub_lost;
+  logic            lost_req;
+  logic            lost_ack;
   logic            bank_active;
   logic            lms_en;
   logic            lms_w_en;
@@ -127,6 +136,7 @@ module pangani_wpc #(
     .hclk           (s_hclk),
     .hresetn        (s_hresetn),
     .crst_seen_n    (crst_seen_h_n),
+    .crst_level_n   (crst_level_h_n),
     .id_strap       (id_strap),
     .s_hsel         (s_hsel),
     .s_haddr        (s_haddr),
@@ -167,7 +177,8 @@ module pangani_wpc #(
     .pub_req        (pub_req),
     .pub_ack        (pub_ack),
     .pub_total      (pub_total),
-    .pub_lost       (pub_lost),
+    .lost_req       (lost_req),
+    .lost_ack       (lost_ack),
     .bank_active    (bank_active),
     .lms_en         (lms_en),
     .lms_w_en       (lms_w_en),
@@ -210,7 +221,7 @@ module pangani_wpc #(
   wpc_command #(.T(T)) u_command (
     .clk          (cclk),
     .rst_n        (crst_sync_n),
-    .hrst_seen_n  (hrst_seen_c_n),
+    .hrst_level_n (hrst_level_c_n),
     .cmd_req      (cmd_req),
     .cmd_ack      (cmd_ack),
     .cmd_armed    (cmd_armed),
@@ -329,7 +340,7 @@ module pangani_wpc #(
   wpc_core #(.T(T)) u_core (
     .clk            (cclk),
     .rst_n          (crst_sync_n),
-    .hrst_seen_n    (hrst_seen_c_n),
+    .hrst_level_n   (hrst_level_c_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .s2_valid       (s2_valid),
@@ -366,7 +377,8 @@ module pangani_wpc #(
     .pub_req        (pub_req),
     .pub_ack        (pub_ack),
     .pub_total      (pub_total),
-    .pub_lost       (pub_lost),
+    .lost_req       (lost_req),
+    .lost_ack       (lost_ack),
     .tc_code        (tc_code),
     .tc_valid       (tc_valid)
   );

@@ -9,6 +9,7 @@ module wpc_ahb #(
   input  logic                hclk,
   input  logic                hresetn,
   input  logic                crst_seen_n,
+  input  logic                crst_level_n,
   input  logic                id_strap,
 
   // AHB-Lite, south
@@ -59,7 +60,8 @@ module wpc_ahb #(
   input  logic                pub_req,
   output logic                pub_ack,
   input  logic [31:0]         pub_total,
-  input  logic                pub_lost,
+  input  logic                lost_req,
+  output logic                lost_ack,
 
   // compute status
   input  logic                bank_active,
@@ -116,7 +118,7 @@ module wpc_ahb #(
   logic ack_sync;
   logic armed_sync;
   logic pub_req_sync;
-  logic pub_lost_sync;
+  logic lost_req_sync;
   logic bank_sync;
   logic lms_en_sync;
   logic lms_w_en_sync;
@@ -126,7 +128,7 @@ module wpc_ahb #(
   wpc_sync u_sync_ack       (.clk(hclk), .rst_n(hresetn), .d(cmd_ack),     .q(ack_sync));
   wpc_sync u_sync_armed     (.clk(hclk), .rst_n(hresetn), .d(cmd_armed),   .q(armed_sync));
   wpc_sync u_sync_pub_req   (.clk(hclk), .rst_n(hresetn), .d(pub_req),     .q(pub_req_sync));
-  wpc_sync u_sync_pub_lost  (.clk(hclk), .rst_n(hresetn), .d(pub_lost),    .q(pub_lost_sync));
+  wpc_sync u_sync_lost_req  (.clk(hclk), .rst_n(hresetn), .d(lost_req),    .q(lost_req_sync));
   wpc_sync u_sync_bank      (.clk(hclk), .rst_n(hresetn), .d(bank_active), .q(bank_sync));
   wpc_sync u_sync_lms_en    (.clk(hclk), .rst_n(hresetn), .d(lms_en),      .q(lms_en_sync));
   wpc_sync u_sync_lms_w_en  (.clk(hclk), .rst_n(hresetn), .d(lms_w_en),    .q(lms_w_en_sync));
@@ -135,13 +137,13 @@ module wpc_ahb #(
 
   // After a reset of either domain the synchronizer outputs are not trusted
   // at once. settle[0] marks real samples, because the second stage shows its
-  // reset value for one cycle. settle[2] enables the edge detectors, late
-  // enough that the compute end clearing pub_lost in the same reset is not
-  // taken as a lost publication.
+  // reset value for one cycle. settle[2] enables the underrun edge detectors.
+  // The compute reset is taken here as crst_level_n, which changes on hclk;
+  // crst_seen_n falls asynchronously and only sets link_hold.
   logic [2:0] settle;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn | !crst_seen_n) begin
+    if (!hresetn | !crst_level_n) begin
       settle <= 3'b000;
     end else begin
       settle <= {settle[1:0], 1'b1};
@@ -338,38 +340,26 @@ module wpc_ahb #(
   // is posted. A stopped cclk leaves cmd_armed and cmd_ack at stale values,
   // and a command posted against them would never be taken or would complete
   // at once.
-  // The disarmed state counts from the start of the reset, not from its end:
-  // a fast cclk can arm again before crst_seen_n is released here.
-  // link_settle[2] marks samples taken wholly after the reset began.
-  logic       crst_seen_last;
-  logic       crst_start;
+  // link_settle[2] marks samples of cmd_armed taken wholly after a reset
+  // of either domain.
   logic [2:0] link_settle;
 
-  assign crst_start = crst_seen_last & !crst_seen_n;
-
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      crst_seen_last <= 1'b0;
-      link_settle    <= 3'b000;
+    if (!hresetn | !crst_level_n) begin
+      link_settle <= 3'b000;
     end else begin
-      crst_seen_last <= crst_seen_n;
-      if (crst_start) begin
-        link_settle <= 3'b000;
-      end else begin
-        link_settle <= {link_settle[1:0], 1'b1};
-      end
+      link_settle <= {link_settle[1:0], 1'b1};
     end
   end
 
   // link_hold keeps the compute end disarmed until this end has seen it
-  // disarmed in a settled sample. Without it the compute end re-armed a
-  // fixed number of cclk cycles after a fabric reset, which with s_hclk's
-  // period over about 2.6 times cclk's came before that sample, and the
-  // link then stayed down until the next compute reset.
-  always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+  // disarmed in a settled sample. crst_seen_n sets it at the fall of crst_n,
+  // with no hclk edge, so that the compute end, which arms only with the
+  // hold low, cannot leave a short reset and arm before the hold is up.
+  always_ff @(posedge hclk or negedge crst_seen_n) begin
+    if (!crst_seen_n) begin
       link_hold <= 1'b1;
-    end else if (crst_start) begin
+    end else if (!hresetn) begin
       link_hold <= 1'b1;
     end else if (link_settle[2] & !armed_sync) begin
       link_hold <= 1'b0;
@@ -378,7 +368,7 @@ module wpc_ahb #(
 
   assign link_ok = !link_hold;
 
-  assign status_ready = crst_seen_n & link_ok & armed_sync & !busy;
+  assign status_ready = crst_level_n & link_ok & armed_sync & !busy;
 
   // Busy ends when the result is taken. A command posted while the previous
   // acknowledge is still falling waits for it before raising the request,
@@ -389,7 +379,7 @@ module wpc_ahb #(
       req_waiting  <= 1'b0;
       busy         <= 1'b0;
       status_error <= 1'b0;
-    end else if (!crst_seen_n) begin
+    end else if (!crst_level_n) begin
       cmd_req     <= 1'b0;
       req_waiting <= 1'b0;
       busy        <= 1'b0;
@@ -414,7 +404,7 @@ module wpc_ahb #(
   end
 
   // Only the read commands change CMD_RESULT.
-  assign result_take = crst_seen_n & cmd_req & ack_sync
+  assign result_take = crst_level_n & cmd_req & ack_sync
                      & ((cmd_word[3:0] == OP_TABLE_READ) | (cmd_word[3:0] == OP_WEIGHT_READ));
 
   always_ff @(posedge hclk) begin
@@ -440,7 +430,7 @@ module wpc_ahb #(
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       pub_seen_low <= 1'b0;
-    end else if (!crst_seen_n) begin
+    end else if (!crst_level_n) begin
       pub_seen_low <= 1'b0;
     end else if (settle[0] & !pub_req_sync) begin
       pub_seen_low <= 1'b1;
@@ -452,7 +442,7 @@ module wpc_ahb #(
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       pub_ack <= 1'b0;
-    end else if (!crst_seen_n) begin
+    end else if (!crst_level_n) begin
       pub_ack <= 1'b0;
     end else if (pub_take) begin
       pub_ack <= 1'b1;
@@ -476,10 +466,42 @@ module wpc_ahb #(
   end
 
   // --------------------------------------------------------------------------
+  // Loss crossing, fabric end
+  // --------------------------------------------------------------------------
+
+  // As for the publication, a request left high across a reset is first seen
+  // low, so that no loss is taken twice.
+  logic lost_seen_low;
+  logic lost_take;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      lost_seen_low <= 1'b0;
+    end else if (!crst_level_n) begin
+      lost_seen_low <= 1'b0;
+    end else if (settle[0] & !lost_req_sync) begin
+      lost_seen_low <= 1'b1;
+    end
+  end
+
+  assign lost_take = lost_seen_low & lost_req_sync & !lost_ack;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      lost_ack <= 1'b0;
+    end else if (!crst_level_n) begin
+      lost_ack <= 1'b0;
+    end else if (lost_take) begin
+      lost_ack <= 1'b1;
+    end else if (!lost_req_sync) begin
+      lost_ack <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Interrupts
   // --------------------------------------------------------------------------
 
-  logic       lost_last;
   logic       underrun1_last;
   logic       underrun2_last;
   logic [3:0] irq_set;
@@ -487,20 +509,18 @@ module wpc_ahb #(
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      lost_last      <= 1'b0;
       underrun1_last <= 1'b0;
       underrun2_last <= 1'b0;
     end else begin
-      lost_last      <= pub_lost_sync;
       underrun1_last <= underrun1_sync;
       underrun2_last <= underrun2_sync;
     end
   end
 
   assign irq_set[IRQ_ATI_OVER]      = compare_pending & (ati_total > threshold);
-  assign irq_set[IRQ_ATI_LOST]      = settle[2] & (pub_lost_sync ^ lost_last);
+  assign irq_set[IRQ_ATI_LOST]      = lost_take;
   assign irq_set[IRQ_UNDERRUN]      = settle[2] & ((underrun1_sync & !underrun1_last) | (underrun2_sync & !underrun2_last));
-  assign irq_set[IRQ_COMPUTE_RESET] = !crst_seen_n;
+  assign irq_set[IRQ_COMPUTE_RESET] = !crst_level_n;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

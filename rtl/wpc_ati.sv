@@ -5,7 +5,7 @@
 module wpc_ati (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        hrst_seen_n,
+  input  logic        hrst_level_n,
 
   // word in the E2-E3 cycle
   input  logic        s2_write,
@@ -21,7 +21,8 @@ module wpc_ati (
   output logic        pub_req,
   input  logic        pub_ack,
   output logic [31:0] pub_total,
-  output logic        pub_lost
+  output logic        lost_req,
+  input  logic        lost_ack
 );
 
   // --------------------------------------------------------------------------
@@ -108,11 +109,10 @@ module wpc_ati (
   // --------------------------------------------------------------------------
 
   // A new total goes out only when request and synchronized acknowledge are
-  // both low. Otherwise it is lost and pub_lost toggles. A fabric reset also
-  // clears pub_lost, so that it starts equal to the reset value seen by the
-  // fabric end and no stale toggle is taken for a loss.
+  // both low. Otherwise it is lost.
   logic ack_seen;
   logic channel_busy;
+  logic lost;
 
   wpc_sync u_ack_sync (
     .clk   (clk),
@@ -122,26 +122,56 @@ module wpc_ati (
   );
 
   assign channel_busy = pub_req | ack_seen;
+  assign lost         = publish & channel_busy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !hrst_seen_n) begin
-      pub_req  <= 1'b0;
-      pub_lost <= 1'b0;
-    end else begin
-      if (publish && !channel_busy) begin
-        pub_req <= 1'b1;
-      end else if (ack_seen) begin
-        pub_req <= 1'b0;
-      end
-      if (publish && channel_busy) begin
-        pub_lost <= ~pub_lost;
-      end
+    if (!rst_n || !hrst_level_n) begin
+      pub_req <= 1'b0;
+    end else if (publish && !channel_busy) begin
+      pub_req <= 1'b1;
+    end else if (ack_seen) begin
+      pub_req <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (publish && !channel_busy) begin
       pub_total <= total;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Loss crossing
+  // --------------------------------------------------------------------------
+
+  // Losses go out as a four-phase handshake of their own, whose ends stay in
+  // step through a reset of either domain. A loss while the handshake is
+  // busy waits and is sent once it is idle.
+  logic lost_ack_seen;
+  logic lost_idle;
+  logic lost_pending;
+
+  wpc_sync u_lost_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (lost_ack),
+    .q     (lost_ack_seen)
+  );
+
+  assign lost_idle = !lost_req & !lost_ack_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !hrst_level_n) begin
+      lost_req     <= 1'b0;
+      lost_pending <= 1'b0;
+    end else if (lost_idle) begin
+      lost_req     <= lost_pending | lost;
+      lost_pending <= 1'b0;
+    end else begin
+      if (lost_ack_seen) begin
+        lost_req <= 1'b0;
+      end
+      lost_pending <= lost_pending | lost;
     end
   end
 

@@ -7,7 +7,7 @@ module wpc_command #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        hrst_seen_n,
+  input  logic        hrst_level_n,
 
   // command crossing
   input  logic        cmd_req,
@@ -106,7 +106,7 @@ module wpc_command #(
   );
 
   // The fabric end holds link_hold high from its own reset, and from the
-  // start of a compute reset, until it has seen cmd_armed low.
+  // fall of crst_n, until it has seen cmd_armed low.
   logic hold_sync;
 
   wpc_sync u_sync_hold (
@@ -116,12 +116,13 @@ module wpc_command #(
     .q     (hold_sync)
   );
 
-  assign link_rst_n = rst_n & hrst_seen_n;
+  assign link_rst_n = rst_n & hrst_level_n;
 
   // Arming waits four cycles after either reset so that the request and
   // the hold are seen through real synchronizer samples, not the reset value
   // of the second stage, and then until the fabric end has released the
-  // hold, so that it has seen cmd_armed low whatever the clock ratio.
+  // hold, so that it has seen cmd_armed low whatever the clock ratio. A hold
+  // raised while armed disarms, so a hold never waits on a stale arm.
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       settle    <= 2'd0;
@@ -130,7 +131,9 @@ module wpc_command #(
       if (settle != 2'd3) begin
         settle <= settle + 2'd1;
       end
-      if ((settle == 2'd3) & !req_sync & !hold_sync) begin
+      if (hold_sync) begin
+        cmd_armed <= 1'b0;
+      end else if ((settle == 2'd3) & !req_sync) begin
         cmd_armed <= 1'b1;
       end
     end
@@ -194,7 +197,7 @@ module wpc_command #(
   // A fabric reset ends the command. Table accesses already handed to the
   // core are drained first, so that a late done pulse is never taken for the
   // next command.
-  assign cancel       = !hrst_seen_n | !req_sync;
+  assign cancel       = !hrst_level_n | !req_sync;
   assign refuse_write = (field_bank == bank_active) & cfg_lms_en;
 
   always_ff @(posedge clk) begin
@@ -359,7 +362,7 @@ module wpc_command #(
       endcase
 
       // fabric reset
-      if (!hrst_seen_n) begin
+      if (!hrst_level_n) begin
         cmd_ack      <= 1'b0;
         sw_pending_q <= 1'b0;
       end
@@ -388,7 +391,7 @@ module wpc_command #(
 
   // The pending switch is masked in the cycle after it applies, and at once
   // by a fabric reset, which cancels a switch that has not reached edge 2.
-  assign sw_pending = sw_pending_q & hrst_seen_n & !sw_applied;
+  assign sw_pending = sw_pending_q & hrst_level_n & !sw_applied;
   assign sw_commit  = field_index[0];
   assign sw_bank_en = field_index[1];
   assign sw_bank    = field_bank;

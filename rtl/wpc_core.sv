@@ -7,7 +7,7 @@ module wpc_core #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              hrst_seen_n,
+  input  logic              hrst_level_n,
   input  logic              test_mode,
   input  logic              scan_en,
 
@@ -61,7 +61,8 @@ module wpc_core #(
   output logic              pub_req,
   input  logic              pub_ack,
   output logic [31:0]       pub_total,
-  output logic              pub_lost,
+  output logic              lost_req,
+  input  logic              lost_ack,
 
   // timing codes
   output logic [23:0]       tc_code,
@@ -195,17 +196,18 @@ module wpc_core #(
   // --------------------------------------------------------------------------
 
   wpc_ati u_ati (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .hrst_seen_n (hrst_seen_n),
-    .s2_write    (s2_write),
-    .s2_sos      (s2_sos),
-    .ati_term    (ati_term),
-    .ati_flush   (ati_flush),
-    .pub_req     (pub_req),
-    .pub_ack     (pub_ack),
-    .pub_total   (pub_total),
-    .pub_lost    (pub_lost)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hrst_level_n (hrst_level_n),
+    .s2_write     (s2_write),
+    .s2_sos       (s2_sos),
+    .ati_term     (ati_term),
+    .ati_flush    (ati_flush),
+    .pub_req      (pub_req),
+    .pub_ack      (pub_ack),
+    .pub_total    (pub_total),
+    .lost_req     (lost_req),
+    .lost_ack     (lost_ack)
   );
 
 endmodule

@@ -107,14 +107,17 @@ module wpc_fetch (
   logic open_image [2];
   logic discard    [2];
   logic open_now   [2];
+  logic drop_ends  [2];
   logic store      [2];
   logic store_any;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      open_now[r] = open_image[r];
+      open_now[r]  = open_image[r];
+      drop_ends[r] = 1'b0;
       if (take && stream_dest == 1'(r)) begin
-        open_now[r] = ~stream_last;
+        open_now[r]  = ~stream_last;
+        drop_ends[r] = stream_last;
       end
       store[r] = take & (stream_dest == 1'(r)) & ~discard[r] & ~trk_start;
     end
@@ -128,11 +131,12 @@ module wpc_fetch (
         open_image[r] <= 1'b0;
         discard[r]    <= 1'b0;
       end else if (trk_start) begin
+        // A drop already running goes on to its ts_tlast.
         open_image[r] <= 1'b0;
-        discard[r]    <= discard_flag[r] | open_now[r];
+        discard[r]    <= discard_flag[r] | open_now[r] | (discard[r] & ~drop_ends[r]);
       end else begin
         open_image[r] <= open_now[r];
-        if (take && stream_dest == 1'(r) && stream_last) begin
+        if (drop_ends[r]) begin
           discard[r] <= 1'b0;
         end
       end

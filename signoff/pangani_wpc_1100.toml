@@ -102,20 +102,20 @@ model = ["macros/fakeregfile_128x64.v"]
 scheme = "reset"
 modes  = ["func"]
 from   = ["crst_n"]
-to     = ["u_crst_sync_c.stage1", "u_crst_sync_c.stage2", "u_crst_sync_h.stage1", "u_crst_sync_h.stage2"]
-reason = "the compute reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain"
+to     = ["u_crst_sync_c.stage1", "u_crst_sync_c.stage2", "u_crst_sync_h.stage1", "u_crst_sync_h.stage2", "u_crst_sync_h.level1", "u_crst_sync_h.level2"]
+reason = "the compute reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain; the fabric domain takes it as data only from the two clocked level flops after its synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["s_hresetn"]
-to     = ["u_hrst_sync_c.stage1", "u_hrst_sync_c.stage2"]
-reason = "the fabric reset is synchronous to hclk and reaches the compute domain through a reset synchronizer"
+to     = ["u_hrst_sync_c.stage1", "u_hrst_sync_c.stage2", "u_hrst_sync_c.level1", "u_hrst_sync_c.level2"]
+reason = "the fabric reset clears the two stages of a reset synchronizer in the compute domain, and the compute logic takes it as data only from the two clocked level flops after them"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb.cmd_req", "u_ahb.link_hold", "u_ahb.pub_ack", "u_command.cmd_ack", "u_command.cmd_armed", "u_core.u_ati.pub_req", "u_core.u_ati.pub_lost"]
-reason = "request, acknowledge, armed and hold levels of the two 4-phase handshakes, and the toggle of a lost publication"
+from   = ["u_ahb.cmd_req", "u_ahb.link_hold", "u_ahb.pub_ack", "u_command.cmd_ack", "u_command.cmd_armed", "u_core.u_ati.pub_req", "u_core.u_ati.lost_req", "u_ahb.lost_ack"]
+reason = "request, acknowledge, armed and hold levels of the 4-phase handshakes of commands, publications and lost publications"
 
 [[crossing]]
 scheme = "synchroniser"
