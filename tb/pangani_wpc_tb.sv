@@ -176,6 +176,7 @@ module pangani_wpc_tb;
   string        test_name;
   int           seed         = 1;
   real          cclk_period  = 1.0;
+  real          hclk_period  = HCLK_PERIOD;
   real          sample_delay = 0.2;
   real          hclk_phase   = 0.137;
   int           taps         = 16;
@@ -225,17 +226,27 @@ module pangani_wpc_tb;
     #(hclk_phase);
     forever begin
       s_hclk = !s_hclk;
-      #(HCLK_PERIOD / 2.0);
+      #(hclk_period / 2.0);
     end
+  endtask
+
+  // The new period takes effect from the next edge of s_hclk.
+  task automatic set_hclk_period(real period);
+    hclk_period = period;
+    hcycles(2);
   endtask
 
   int edge_count     = 0;
   int crst_rise_edge = 1 << 30;
   int crst_fall_edge = 0;
+  bit crst_fell      = 0;
 
   always @(posedge cclk) edge_count++;
   always @(posedge crst_n) crst_rise_edge = edge_count;
-  always @(negedge crst_n) crst_fall_edge = edge_count;
+  always @(negedge crst_n) begin
+    crst_fall_edge = edge_count;
+    crst_fell      = 1;
+  end
 
   task automatic cycles(int count);
     repeat (count) @(negedge cclk);
@@ -530,7 +541,7 @@ module pangani_wpc_tb;
     fab_irq_enable = 0;
     fab_irq        = 0;
     for (int i = 0; i < 4; i++) irq_unsure_until[i] = 0;
-    irq_lag_until  = $realtime + 3 * HCLK_PERIOD;
+    irq_lag_until  = $realtime + 3 * hclk_period;
     fab_ati_total      = 0;
     fab_ati_count      = 0;
     fab_ati_known      = 1;
@@ -751,10 +762,12 @@ module pangani_wpc_tb;
       model.cycle = cycle;
     end
 
-    if (crst_n !== 1'b1 && !compute_in_reset) begin
+    // A pulse of crst_n shorter than a cycle can fall between two samples.
+    if ((crst_n !== 1'b1 || crst_fell) && !compute_in_reset) begin
       compute_in_reset = 1;
       model.compute_reset(crst_fall_edge + 1);
     end
+    crst_fell = 0;
     taken = crst_n === 1'b1 && edge_count >= crst_rise_edge + 2;
     if (taken) compute_in_reset = 0;
 
@@ -993,7 +1006,7 @@ module pangani_wpc_tb;
     // the interrupt may follow the write before the trailing transfer ends
     if (write && (offset == REG_IRQ_ENABLE || offset == REG_IRQ_STATUS)) irq_lag_until = NEVER;
     ahb_run();
-    if (irq_lag_until == NEVER) irq_lag_until = $realtime + 3 * HCLK_PERIOD;
+    if (irq_lag_until == NEVER) irq_lag_until = $realtime + 3 * hclk_period;
     rdata = transfers[own].rdata;
     resp  = transfers[own].resp;
     if (verbose) begin
@@ -1129,13 +1142,13 @@ module pangani_wpc_tb;
       REG_CMD_DATA:      fab_cmd_data = data;
       REG_IRQ_ENABLE: begin
         fab_irq_enable = data[3:0];
-        irq_lag_until  = $realtime + 3 * HCLK_PERIOD;
+        irq_lag_until  = $realtime + 3 * hclk_period;
       end
       REG_IRQ_STATUS: begin
         for (int i = 0; i < 4; i++) begin
           if (data[i] && $realtime >= irq_unsure_until[i]) fab_irq[i] = 0;
         end
-        irq_lag_until = $realtime + 3 * HCLK_PERIOD;
+        irq_lag_until = $realtime + 3 * hclk_period;
       end
       REG_CMD: begin
         fab_cmd   = data & CMD_MASK;
@@ -1606,9 +1619,9 @@ module pangani_wpc_tb;
     if (stop_clock) cclk_run = 0;
     crst_n = 0;
     if (verbose) note($sformatf("crst_n falls at cclk edge %0d", edge_count));
-    irq_event(IRQ_COMPUTE_RESET, $realtime + 8 * HCLK_PERIOD);
+    irq_event(IRQ_COMPUTE_RESET, $realtime + 8 * hclk_period);
     fab_ready           = 0;
-    ready_unsure_until  = $realtime + 4 * HCLK_PERIOD;
+    ready_unsure_until  = $realtime + 4 * hclk_period;
     status_unsure_until = NEVER;
     if (cmd_open) cmd_aborting = 1;
     #(0.05 * cclk_period);
@@ -2034,7 +2047,101 @@ module pangani_wpc_tb;
     cycles(50);
     push_sector(1024, DATA_RANDOM, 0, 0);
     wait_cmd();
+    wait_words();
+
+    // two track starts between an aborted write and its retry
+    retry_after_two_starts(0);
+    retry_after_two_starts(1);
     final_checks();
+  endtask
+
+  task automatic wait_stream_empty();
+    int guard;
+    guard = 0;
+    while (stream_has_beats()) begin
+      @(negedge cclk);
+      guard++;
+      if (guard > 20000) begin
+        fail("stream queue never drained");
+        return;
+      end
+    end
+  endtask
+
+  // The buffer manager stops 20 beats into both images and resumes only
+  // after two track starts, the first of them plain or the recovery after a
+  // compute reset. The drop that the first begins must go on through the
+  // second, so the retry's images start after the old ts_tlast.
+  task automatic retry_after_two_starts(bit compute_reset_first);
+    int offset1;
+    int offset2;
+    int guard;
+    wait_stream_empty();
+    offset1 = $urandom_range(63);
+    offset2 = $urandom_range(63);
+
+    // aborted write, both images open
+    start_track(offset1, offset2, 0, 0);
+    push_image(0, 20, DATA_RANDOM, 0);
+    push_image(1, 20, DATA_RANDOM, 0);
+    stream_on = 1;
+    wait_prefill(20);
+    stream_pause();
+    post_switch(1, 0, 0);
+    cycles(50);
+    push_sector(100, DATA_RANDOM, 0, 0);
+    wait_cmd();
+    wait_words();
+
+    // two track starts, no beat in between
+    if (compute_reset_first) begin
+      compute_reset_begin(0);
+      cycles(12);
+      compute_reset_end();
+      wait_ready();
+      clear_irq();
+      run_cmd(OP_CONFIG);
+      start_track(offset1, offset2, 1, 1);
+    end else begin
+      start_track(offset1, offset2, 0, 0);
+    end
+    start_track(offset1, offset2, 0, 0);
+
+    // rest of the old images, then the retry's own
+    push_image(0, 680, DATA_RANDOM);
+    push_image(1, 680, DATA_RANDOM);
+    push_image(0, image_words_for(offset1, 1024), DATA_RANDOM);
+    push_image(1, image_words_for(offset2, 1024), DATA_RANDOM);
+    stream_on = 1;
+    guard     = 0;
+    while ((model.dropped_beats[0] < 680 || model.dropped_beats[1] < 680) && guard < 4000) begin
+      @(negedge cclk);
+      guard++;
+    end
+
+    // With the drop lost, the old beats fill the rings and the stream stops.
+    // A compute reset brings the block and the model back in step.
+    if (model.dropped_beats[0] < 680 || model.dropped_beats[1] < 680) begin
+      fail($sformatf("old images not dropped after two TRACK_STARTs: %0d and %0d of their last 680 beats taken in 4000 cycles",
+                     model.dropped_beats[0], model.dropped_beats[1]));
+      stream_pause();
+      beats0.delete();
+      beats1.delete();
+      compute_reset_begin(0);
+      cycles(12);
+      compute_reset_end();
+      wait_ready();
+      clear_irq();
+      return;
+    end
+    wait_prefill(8);
+
+    // retry
+    post_switch(1, 0, 0);
+    cycles(50);
+    push_sector(1024, DATA_RANDOM, 0, 0);
+    wait_cmd();
+    wait_words();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2252,7 +2359,76 @@ module pangani_wpc_tb;
     wait_words();
     run_cmd(OP_ATI_FLUSH);
     clear_irq();
+
+    // pulses of a few cclk cycles with a slow fabric clock
+    stream_pause();
+    beats0.delete();
+    beats1.delete();
+    short_compute_resets();
+    clear_irq();
     final_checks();
+  endtask
+
+  // crst_n low for the given time, from now, at any phase of either clock
+  task automatic compute_reset_pulse(real width);
+    crst_n = 0;
+    irq_event(IRQ_COMPUTE_RESET, $realtime + 8 * hclk_period);
+    fab_ready           = 0;
+    ready_unsure_until  = NEVER;
+    status_unsure_until = NEVER;
+    if (cmd_open) cmd_aborting = 1;
+    #(width);
+    crst_n              = 1;
+    status_unsure_until = $realtime + event_window();
+  endtask
+
+  // No least width of crst_n is stated, and s_hclk may run at any rate up
+  // to 400 MHz, so STATUS.ready must come back after every pulse.
+  task automatic short_compute_resets();
+    real         periods [4];
+    real         width_cycles [5];
+    realtime     start;
+    realtime     slowest;
+    logic [31:0] data;
+    periods      = '{10.0, 9.0, 8.0, 6.667};
+    width_cycles = '{0.879, 1.3, 2.2, 3.5, 4.8};
+    foreach (periods[p]) begin
+      set_hclk_period(periods[p]);
+      slowest = 0;
+      foreach (width_cycles[w]) begin
+        real width;
+        real phase;
+        width = width_cycles[w] * cclk_period;
+        cycles(70);
+        @(posedge s_hclk);
+        phase = real'($urandom_range(999)) / 1000.0 * hclk_period;
+        #(phase);
+        start = $realtime;
+        compute_reset_pulse(width);
+
+        // ready within 2 us, then a command
+        data = 0;
+        while (data[2] !== 1'b1 && $realtime - start < 2000.0) reg_read(REG_STATUS, data);
+        if (data[2] !== 1'b1) begin
+          fail($sformatf("STATUS %h: ready still low 2 us after crst_n was low for %0.3f ns from %0.3f ns, s_hclk %0.1f MHz",
+                         data, width, start, 1000.0 / hclk_period));
+          compute_reset_begin(0);
+          cycles(12);
+          compute_reset_end();
+          wait_ready();
+          continue;
+        end
+        fab_ready          = 1;
+        ready_unsure_until = 0;
+        slowest            = later(slowest, $realtime - start);
+        run_cmd(OP_WEIGHT_READ | (32'($urandom_range(4 * taps - 1)) << 16));
+        reg_check(REG_CMD_RESULT);
+        reg_check(REG_STATUS);
+      end
+      note($sformatf("s_hclk %0.1f MHz: ready at most %0.1f ns after a short crst_n pulse",
+                     1000.0 / hclk_period, slowest));
+    end
+    set_hclk_period(HCLK_PERIOD);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2337,6 +2513,8 @@ module pangani_wpc_tb;
     reg_check(REG_STATUS);
     check_active_weights();
 
+    lost_publication_then_reset();
+
     // reset with the clock stopped, no command completing until it runs
     make_command_count_odd();
     stop_cclk();
@@ -2380,6 +2558,77 @@ module pangani_wpc_tb;
     run_cmd(OP_ATI_FLUSH);
     reg_check(REG_STATUS);
     final_checks();
+  endtask
+
+  // A publication is lost to the one before it, ati_lost is cleared, and
+  // the fabric is reset while cclk is stopped. The old loss must not be
+  // reported again once the clock runs.
+  task automatic lost_publication_then_reset();
+    logic [31:0] data;
+    logic [31:0] count;
+    logic [31:0] total;
+    longint      first_total;
+    real         period;
+    realtime     restart;
+
+    // second sector start three cycles after the first
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    push_sector(100, DATA_RANDOM, 0, 0);
+    wait_words();
+    settle_publications();
+    publication_close_allowed      = 1;
+    irq_unsure_until[IRQ_ATI_LOST] = NEVER;
+    first_total = model.ati_total;
+    push_word(1, 1, 4'($urandom), 0, 0);
+    push_word(1, 0, 4'($urandom), 0, 0);
+    push_word(1, 0, 4'($urandom), 0, 0);
+    push_sector(20, DATA_RANDOM, 0, 0);
+    wait_words();
+    hcycles(40);
+    publication_close_allowed = 0;
+    reg_read(REG_ATI_COUNT, count);
+    reg_read(REG_ATI_TOTAL, total);
+    reg_read(REG_IRQ_STATUS, data);
+    if (count[15:0] !== 16'(fab_ati_count - 1) || total !== first_total[31:0] || data[3:0] !== (fab_irq | 4'b0010)) begin
+      fail($sformatf("sector starts three cycles apart: ATI_COUNT %0d ATI_TOTAL %0d IRQ_STATUS %b, expected %0d/%0d/%b",
+                     count, total, data[3:0], fab_ati_count - 1, first_total, fab_irq | 4'b0010));
+    end
+    fab_ati_count--;
+    fab_ati_total                  = first_total;
+    fab_irq[IRQ_ATI_LOST]          = 1;
+    irq_unsure_until[IRQ_ATI_LOST] = 0;
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_check(REG_IRQ_STATUS);
+
+    // idle, clock stopped, fabric reset
+    cycles(70);
+    reg_check(REG_STATUS);
+    period = cclk_period;
+    stop_cclk();
+    fabric_reset_begin();
+    hcycles(3);
+    fabric_reset_end();
+    reg_check(REG_IRQ_STATUS);
+
+    // clock back, nothing sent, then the interrupt enabled
+    start_cclk(period);
+    restart = $realtime;
+    wait_ready();
+    for (int i = 0; i < 8; i++) begin
+      hcycles(40);
+      reg_read(REG_IRQ_STATUS, data);
+      if (data[IRQ_ATI_LOST] !== 1'b0) begin
+        fail($sformatf("IRQ_STATUS %h %0.1f ns after cclk restarted: ati_lost set with no publication since the fabric reset",
+                       data, $realtime - restart));
+        break;
+      end
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    hcycles(100);
+    reg_check(REG_IRQ_STATUS);
+    reg_check(REG_ATI_COUNT);
+    reg_check(REG_ATI_TOTAL);
+    reg_check(REG_STATUS);
   endtask
 
   // --------------------------------------------------------------------------
