@@ -12,7 +12,7 @@ Pangani-WPC design review
 The plan of Pangani-WPC was reviewed against the requirements before design
 work began. Cases were worked through it step by step, and only faults that
 could be shown with a failing case were kept. Findings R1 to R15 come from
-that review and R16 to R20 from a second reading of the plan. C1 to C5 are
+that review and R16 to R20 from a second reading of the plan. C1 to C9 are
 changes made to the plan since, each with the case that led to it. The
 interface specification carries the fixes that are seen at the ports.
 
@@ -123,8 +123,31 @@ C5    Plan change, found with the 1.1 GHz grade.    serious   The compute end ar
       After a fabric reset alone the compute end              end has released a hold line, which the       at 909 ps, and at 1.0 GHz
       re-armed four ``cclk`` cycles after it saw              fabric end raises at its own reset and at     with ``s_hclk`` from 100 to
       the reset end, before the fabric end's                  the start of a compute reset and drops on     400 MHz (outside the bench)
-      settled sample, when ``s_hclk``'s period                seeing the compute end disarmed.
-      was over about 2.6 times ``cclk``'s.
+      settled sample, when ``s_hclk``'s period                seeing the compute end disarmed (changed by
+      was over about 2.6 times ``cclk``'s.                    C8).
       ``STATUS.ready`` then stayed low until the
       next compute reset.
+C6    Plan change. A ``TRACK_START`` began the      serious   A drop that a track start has begun goes on   ``test=abort``
+      drop of an image cut short by an aborted                through any later ``TRACK_START`` until its
+      write, and a second ``TRACK_START`` before              ``ts_tlast``.
+      that image's ``ts_tlast`` cleared the drop,
+      so the retry aligned the rest of the old
+      image as its own.
+C7    Plan change. After a lost publication and a   serious   Losses cross by a 4-phase handshake of their  ``test=fabric_reset``
+      fabric reset with ``cclk`` stopped, the                 own, whose fabric end first sees the request
+      toggle of the compute end, cleared only at a            low after a reset of either domain.
+      ``cclk`` edge, was taken as a new loss when
+      ``cclk`` restarted.
+C8    Plan change. A ``crst_n`` pulse of a few      serious   The fabric end sets the hold line at the      ``test=compute_reset``
+      ``cclk`` cycles ended, and the compute end              fall of ``crst_n`` through the asynchronous
+      armed, before the fabric end saw the reset              output of its reset synchronizer, and the
+      at an ``s_hclk`` edge. The fabric end then              compute end disarms while it sees the hold.
+      raised the hold and waited for a disarm that
+      never came, and ``STATUS.ready`` stayed low.
+C9    Plan change. The asynchronous output of each  serious   Each domain takes the other's reset as data   ``test=fabric_reset`` (the
+      reset synchronizer was used as data in the              only from two flops after its synchronizer    ``SWITCH`` boundary); each use is
+      other domain, so a reset falling in a setup             (the reset level). The asynchronous outputs   listed in the run record of the
+      window could reach registers in different               set only the hold line.                       repair, since a zero-delay
+      cycles: a table command left open for good,                                                           simulation cannot place a reset
+      or half a ``SWITCH`` applied.                                                                         in a setup window
 ====  ============================================  ========  ============================================  ==================================

@@ -161,24 +161,42 @@ requires. The first word and the first transfer taken after each release
 are given in the interface specification, sections 9.1 and 9.2, and the
 state after each reset alone in section 9.3.
 
-Blocks built before the hold line of the command link (releases 1.0 and
-1.0.1, and the grade's run release-g4) have a fault after a fabric reset
-alone (``s_hresetn`` with ``crst_n`` high): ``STATUS.ready`` can stay low,
-and every ``CMD`` write be refused, until the next compute reset, when the
-period of ``s_hclk`` is more than about 2.6 times that of ``cclk``. The
-compute end of the command link re-arms before the fabric end has seen it
-disarmed. The testbench's ``fabric_reset`` run passes on that RTL at
-1.0 GHz with ``s_hclk`` at 385 and 400 MHz and fails at 1.0 GHz with
-370 MHz or less, and at 909 ps with 400 MHz (runs/grade_1100.rst, "The
-fabric-reset fault"). With those blocks, keep ``s_hclk`` at no less than
-0.385 times ``cclk`` (385 MHz at 1.0 GHz) whenever the fabric reset may be
-asserted alone. A compute reset, which clears the link and disarms the
-compute end, is expected to recover it, since the fabric end then counts
-its settling from the start of that reset; this follows from the RTL and
-was not simulated. The RTL with the hold line (the plan, section on the
-command link) passes the run at 1.0 GHz and 909 ps with ``s_hclk`` from
-100 to 400 MHz, in a copy of the bench outside the repository, and has no
-such limit.
+Every release up to 1.1 (commit 89eac44) was built from RTL with faults
+at these resets and at a track start, which the current RTL repairs. The
+table below lists them.
+
+=============================  ===================================================
+Releases                       Fault
+=============================  ===================================================
+1.0, 1.0.1, grade release-g4   After ``s_hresetn`` alone ``STATUS.ready`` can stay
+                               low until the next compute reset, when the period
+                               of ``s_hclk`` is more than about 2.6 times that of
+                               ``cclk``.
+up to 1.1                      A pulse of ``crst_n`` shorter than about one
+                               ``s_hclk`` period plus 4 to 6 ``cclk`` cycles can
+                               leave ``STATUS.ready`` low until the next, longer
+                               compute reset.
+up to 1.1                      A second ``TRACK_START`` before the ``ts_tlast`` of
+                               an image that the first began to drop forgets the
+                               drop, and the retry aligns the rest of the old
+                               image as its own.
+up to 1.1                      After ``s_hresetn`` with ``cclk`` stopped, an
+                               ``ati_lost`` seen before the reset can be set again
+                               when ``cclk`` restarts.
+up to 1.1                      A fall of ``s_hresetn`` within the setup window of a
+                               ``cclk`` edge can leave a table command open until
+                               a compute reset, or apply the bank of a ``SWITCH``
+                               without its weights.
+=============================  ===================================================
+
+On those blocks the first fault is avoided by keeping ``s_hclk`` at no less
+than 0.385 times ``cclk`` (385 MHz at 1.0 GHz) whenever the fabric reset may
+be asserted alone. No use that avoids the others was simulated.
+
+The current RTL takes the other domain's reset as data only through a
+clocked level and holds the command link from the fall of ``crst_n``, so
+it has no least width of ``crst_n`` and no limit on the ratio of the two
+clocks (the plan, sections 5 and 6).
 
 5.1 Clock insertion delay
 -------------------------
@@ -333,9 +351,9 @@ track. The table and all fabric registers are kept.
 After a fabric reset alone the registers, ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` hold their reset values and the shadow weights keep theirs,
 while the compute domain goes on with its bank, weights and LMS settings.
-A command open at the reset was dropped, and a pending ``SWITCH`` was not
-applied unless its ``wr_sos`` word had already passed edge 2, in which case
-it applied in full.
+A command open at the reset was dropped, and a pending ``SWITCH`` was
+either cancelled or applied in full, as the interface specification,
+section 9.3, gives for the time of the reset against its ``wr_sos`` word.
 
 1. Wait for ``STATUS.ready``. It rises only once ``cclk`` runs.
 2. Read ``STATUS`` bits 3 to 5 to learn the bank and the LMS enables still

@@ -219,11 +219,17 @@ reset alone returns the registers to their reset values and keeps the
 shadow weights, which are held data without a reset, while the compute
 domain goes on with its bank, weights and LMS settings.
 Each reset also reaches the other domain through a reset synchronizer there
-and clears that end of every crossing. The full state after each reset is
-given in the interface specification, section 9.3.
+and clears that end of every crossing. The synchronizer is asserted
+asynchronously, so that it holds a reset that comes while the other clock
+is stopped, and the logic of that domain takes the reset as data only from
+two further flops after it (the reset level), which change on its own
+clock. Every register that takes the other domain's reset then sees it in
+the same cycle. The asynchronous output sets only the hold line of the
+command link (section 6). The full state after each reset is given in the
+interface specification, section 9.3.
 
-Flops other than the synchronizers use a synchronous reset or none, because
-no ASAP7 scan flop has an asynchronous reset.
+Flops other than the synchronizers and the hold line use a synchronous
+reset or none, because no ASAP7 scan flop has an asynchronous reset.
 
 6. Crossings
 ============
@@ -242,10 +248,14 @@ command result      cclk to hclk   returned with the            ``CMD_RESULT``, 
                                    acknowledge
 ATI publication     cclk to hclk   4-phase request and          sector total
                                    acknowledge
+lost publication    cclk to hclk   4-phase request and          none
+                                   acknowledge
 status levels       cclk to hclk   two-stage synchronizer per   none (bank, LMS enables,
                                    bit                          underrun flags)
-compute reset       into hclk      reset synchronizer           none
-fabric reset        into cclk      reset synchronizer           none
+compute reset       into hclk      reset synchronizer and       none
+                                   reset level
+fabric reset        into cclk      reset synchronizer and       none
+                                   reset level
 ==================  =============  ===========================  ==========================
 
 Wide values are not synchronized bit by bit. They are held in registers of
@@ -260,17 +270,23 @@ A 4-phase handshake raises its request, holds it until the acknowledge
 rises, and lowers it. The next request waits until the acknowledge has
 fallen. Both lines are low between transfers, which is also the state that
 each end resets to. Each end keeps an armed flag, cleared by its own reset
-and by the reset seen from the other domain, and set only after it has seen
-the line of the other end low. The compute end also waits for a hold line from
-the fabric end, which the fabric end raises at its own reset and at the
-start of a compute reset and drops once it has seen the compute end's
-flag low in a settled sample. So the fabric end sees each reset through a
-disarmed compute end whatever the ratio of the two clocks; without the
-hold, the compute end re-armed a fixed number of ``cclk`` cycles after a
-fabric reset, and with ``s_hclk``'s period over about 2.6 times
-``cclk``'s the fabric end never saw it disarmed. The compute end sends its flag to the fabric
-domain, which shows it as ``STATUS.ready`` and refuses a ``CMD`` write with
-an ERROR response while it is low.
+and by the reset level of the other domain, and set only after it has seen
+the line of the other end low. A loss of a publication is sent by a
+handshake of its own, which sets ``IRQ_STATUS.ati_lost`` once for each
+transfer, and a loss while it is busy waits for it to be idle.
+
+The compute end of the command link also waits for a hold line from the
+fabric end. The fabric end raises the hold at its own reset and, through
+the asynchronous output of its compute reset synchronizer, at the fall of
+``crst_n`` with no ``hclk`` edge. It drops the hold after three settled
+samples, taken with both resets released, that show the compute end's
+flag low. The compute end arms only while it sees the hold low, four
+cycles after either reset, and disarms if it sees the hold while armed.
+The hold is therefore up before a compute reset of any width can end, and
+the fabric end sees each reset through a disarmed compute end whatever the
+ratio of the two clocks, with ``cclk`` running or stopped. The compute end
+sends its flag to the fabric domain, which shows it as ``STATUS.ready`` and
+refuses a ``CMD`` write with an ERROR response while it is low.
 
 Toggle handshakes were planned first and were dropped for two cases. A
 toggle pair keeps its state in the difference between two flops in two
@@ -292,8 +308,8 @@ until then, and commands are refused instead of lost.
 7. Test
 =======
 
-Full scan replaces every flop except those of the reset synchronizers and
-the first stages of the synchronizers. The chains are split by clock
+Full scan replaces every flop except those of the reset synchronizers, the
+hold line of the command link and the first stages of the synchronizers. The chains are split by clock
 domain, as listed in the table below. No lockup latch is needed, and no
 chain ends on a synchronizer.
 

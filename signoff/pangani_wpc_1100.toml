@@ -102,15 +102,15 @@ model = ["macros/fakeregfile_128x64.v"]
 scheme = "reset"
 modes  = ["func"]
 from   = ["crst_n"]
-to     = ["u_crst_sync_c.stage1", "u_crst_sync_c.stage2", "u_crst_sync_h.stage1", "u_crst_sync_h.stage2", "u_crst_sync_h.level1", "u_crst_sync_h.level2"]
-reason = "the compute reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain; the fabric domain takes it as data only from the two clocked level flops after its synchronizer"
+to     = ["u_crst_sync_c.stage1", "u_crst_sync_c.stage2", "u_crst_sync_h.stage1", "u_crst_sync_h.stage2"]
+reason = "the compute reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain; the fabric logic takes it as data only from the level flops u_crst_sync_h.level1 and u_crst_sync_h.level2 after its synchronizer, and u_crst_sync_h.stage2 sets u_ahb.link_hold at its set pin"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["s_hresetn"]
-to     = ["u_hrst_sync_c.stage1", "u_hrst_sync_c.stage2", "u_hrst_sync_c.level1", "u_hrst_sync_c.level2"]
-reason = "the fabric reset clears the two stages of a reset synchronizer in the compute domain, and the compute logic takes it as data only from the two clocked level flops after them"
+to     = ["u_hrst_sync_c.stage1", "u_hrst_sync_c.stage2"]
+reason = "the fabric reset clears the two stages of a reset synchronizer in the compute domain, and the compute logic takes it as data only from the level flops u_hrst_sync_c.level1 and u_hrst_sync_c.level2 after them"
 
 [[crossing]]
 scheme = "synchroniser"
