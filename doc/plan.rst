@@ -756,12 +756,12 @@ repair use the kit's hold buffers (section 13.3).
 ---------
 
 The outline is fixed, so the cells may grow only within the utilization
-band of 53.5% to 54.5%. Release-3 stands at 53.96%. The RTL with the hold
-line of the command link (section 6) gave a 1.0 GHz netlist that needed
-less repair: release-6 ended at 53.33%, under the band. The ECO stage of
-the 1.0 GHz block therefore repairs hold to 20 ps instead of 10, which
-on release-6's routed database took 409 buffers (108 um2, to 53.85%)
-and gives the pair at the top more hold margin; the grade keeps 10 ps. At 909 ps the trials
+band of 53.5% to 54.5%. Release-3 stands at 53.96%. The hold repair of
+the clock tree stage sets most of the spread between builds: release-6
+ended at 53.33%, under the band, and its ECO stage repaired hold to 20 ps
+instead of 10 (409 buffers, 108 um2, to 53.85%, release-7), while the
+repaired reset RTL fills 53.9% of the core at global route (release-8),
+so both blocks again repair hold to 10 ps in the ECO stage. At 909 ps the trials
 ended global route at 54.5% to 54.7%, with the logic and flop area of
 release-3 to within 2 um2: timing-driven global placement buffered
 102 um2 more (0.5% of the core), and about 2,700 hold buffers went in at

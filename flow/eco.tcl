@@ -49,17 +49,14 @@ proc cell_states {} {
 # full reroute below moves hold by a few ps, and with no margin it left
 # 4.4 ps.
 #
-# The 1.0 GHz block repairs hold to 20 ps. Its cells, taps and macros
-# filled 53.33% of the core in release-6, under the 54% that the outline
-# was sized for (the project's utilization check takes 53.5% to 54.5%),
-# because its netlist needed less repair than release-3's. The free area
-# goes to hold margin for the pair at the top. On release-6's routed
-# database, a repair at 20 ps added 409 hold buffers (108 um2, 53.85% of
-# the core, before the reroute); a setup margin of 60 ps was tried first
-# and stopped the tool (signal 11 in repair_timing's rebuffering). The
-# grade keeps 10 ps: its repair fills 53.8% already.
+# The 1.0 GHz block repaired to 20 ps while its netlist filled only 53.33%
+# of the core (release-6), under the utilization band of 53.5% to 54.5%.
+# On the repaired reset RTL it fills 53.9% at global route (release-8),
+# and a repair to 20 ps, 108 um2 on release-6's database, would take it to
+# the top of the band. A setup margin of 60 ps stopped the tool (signal 11
+# in repair_timing's rebuffering).
 set setup_margin 0
-set hold_margin [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? 10 : 20}]
+set hold_margin  10
 
 # ----------------------------------------------------------------------------
 # Slew on nets that logic gates drive
