@@ -1653,31 +1653,47 @@ module pangani_wpc_tb;
     cclk_run = 0;
   endtask
 
-  function automatic void fabric_reset_assert();
+  // The model hears of a cancelled SWITCH only where the design must cancel
+  // it. A switch that has passed edge 0 of its start word is applied in full.
+  function automatic void fabric_reset_assert(bit switch_cancelled);
     s_hresetn = 0;
-    if (cmd_open && cmd_word[3:0] == OP_SWITCH) model.cancel_switch();
+    if (cmd_open && cmd_word[3:0] == OP_SWITCH && switch_cancelled) model.cancel_switch();
     if (cmd_open && cmd_word[3:0] == OP_TRACK_START) track_cmd_pending = 0;
     fabric_reset_values();
   endfunction
 
+  // No start word is near, so an open SWITCH is cancelled.
   task automatic fabric_reset_begin();
     @(posedge s_hclk);
     #0.1;
-    fabric_reset_assert();
+    fabric_reset_assert(1);
   endtask
 
   // The fabric reset falls a quarter cycle after the given edge of the
-  // sector's start word, between hclk edges on purpose. The model takes the
-  // word 0.7 cycle after edge 1, so it sees a reset after edge 1 before the
-  // switch and a reset after edge 2 once the switch has applied.
-  task automatic fabric_reset_in_start_word(int words, int after_edge);
+  // sector's start word, between hclk edges on purpose. Edge 1 takes the
+  // word at the pins and the bank changes at edge 2. The compute end takes
+  // the reset from its second level flop, which falls at the second edge
+  // after the reset, so a reset after edge -1 cancels the SWITCH and one
+  // after edge 0 or later leaves it applied. The model takes the word 0.7
+  // cycle after edge 1, so it has applied the switch at the reset only
+  // after edge 2.
+  task automatic fabric_reset_in_start_word(int words, int after_edge, output int start_cycle);
+    if (word_queue.size() != 0) fail("stimulus: words still queued ahead of the start word");
     @(negedge cclk);
-    #(0.1 * cclk_period);
-    push_sector(words, DATA_RANDOM, 0, 0);
-    @(negedge cclk);
-    repeat (after_edge) @(posedge cclk);
-    #(0.25 * cclk_period);
-    fabric_reset_assert();
+    fork
+      begin
+        repeat (2) @(posedge cclk);
+        #(0.1 * cclk_period);
+        start_cycle = edge_count;
+        push_sector(words, DATA_RANDOM, 0, 0);
+      end
+      begin
+        repeat (after_edge + 2) @(posedge cclk);
+        #(0.25 * cclk_period);
+        fabric_reset_assert(after_edge < 0);
+        if (verbose) note($sformatf("s_hresetn falls after cclk edge %0d, edge %0d of the start word", edge_count, after_edge));
+      end
+    join
   endtask
 
   // The caller's next transfer is presented in the first cycle after the
@@ -2438,7 +2454,6 @@ module pangani_wpc_tb;
   task automatic test_fabric_reset();
     logic [31:0] data;
     bit          resp;
-    int          switch_before;
     bring_up();
     reg_write(REG_IRQ_ENABLE, 32'h3);
     load_table(0, LOAD_MODERATE);
@@ -2472,46 +2487,10 @@ module pangani_wpc_tb;
     push_sector(600, DATA_RANDOM, 0, 0, 3, 30);
     wait_words();
 
-    // Fabric reset between edges 1 and 2 of the start word that a bank
-    // switch and a commit wait for, so neither applies. The total is closed
-    // first, because a publication crossing at the reset would be lost.
-    run_cmd(OP_ATI_FLUSH);
-    settle_publications();
-    load_shadow(LOAD_MODERATE);
-    post_switch(1, 1, 1);
-    cycles(50);
-    hcycles(4);
-    switch_before = model.switch_cycle;
-    fabric_reset_in_start_word(400, 1);
-    if (model.switch_cycle != switch_before) fail("stimulus: the switch applied before the fabric reset at edge 1");
-    hcycles(3);
-    fabric_reset_end();
-    wait_ready();
-    reg_check(REG_STATUS);
-    check_weight_registers();
-    wait_words();
-    reg_check(REG_STATUS);
-    check_active_weights();
-
-    // The same between edges 2 and 3, where the bank has switched and the
-    // commit loads at edge 3 from the shadow weights that the reset keeps.
-    run_cmd(OP_ATI_FLUSH);
-    settle_publications();
-    load_shadow(LOAD_MODERATE);
-    post_switch(1, 1, 1);
-    cycles(50);
-    hcycles(4);
-    switch_before = model.switch_cycle;
-    fabric_reset_in_start_word(400, 2);
-    if (model.switch_cycle == switch_before) fail("stimulus: the switch did not apply before the fabric reset at edge 2");
-    hcycles(3);
-    fabric_reset_end();
-    wait_ready();
-    reg_check(REG_STATUS);
-    check_weight_registers();
-    wait_words();
-    reg_check(REG_STATUS);
-    check_active_weights();
+    // fabric reset across the start word of a SWITCH
+    switch_across_fabric_reset(-1, 1);
+    switch_across_fabric_reset(1, 1);
+    switch_across_fabric_reset(2, 0);
 
     lost_publication_then_reset();
 
@@ -2558,6 +2537,43 @@ module pangani_wpc_tb;
     run_cmd(OP_ATI_FLUSH);
     reg_check(REG_STATUS);
     final_checks();
+  endtask
+
+  // SWITCH with a commit to the given bank, and a fabric reset a quarter
+  // cycle after the given edge of its start word. A reset after edge -1
+  // must cancel both the bank change and the weight load, and one after
+  // edge 1 or 2 must leave both applied. The total is closed first, because
+  // a publication crossing at the reset would be lost.
+  task automatic switch_across_fabric_reset(int after_edge, bit bank);
+    int switch_before;
+    int start_cycle;
+    run_cmd(OP_ATI_FLUSH);
+    settle_publications();
+    load_shadow(LOAD_MODERATE);
+    post_switch(1, 1, bank);
+    cycles(50);
+    hcycles(4);
+
+    switch_before = model.switch_cycle;
+    fabric_reset_in_start_word(400, after_edge, start_cycle);
+    if (after_edge < 2 && model.switch_cycle != switch_before) begin
+      fail($sformatf("stimulus: the switch applied before the fabric reset at edge %0d", after_edge));
+    end
+    if (after_edge >= 2 && model.switch_cycle == switch_before) begin
+      fail($sformatf("stimulus: the switch did not apply before the fabric reset at edge %0d", after_edge));
+    end
+    hcycles(3);
+    fabric_reset_end();
+    wait_ready();
+    reg_check(REG_STATUS);
+    check_weight_registers();
+    wait_words();
+    if (after_edge >= 0 && model.switch_cycle != start_cycle) begin
+      fail($sformatf("stimulus: the switch applied at cycle %0d, not at its start word in cycle %0d",
+                     model.switch_cycle, start_cycle));
+    end
+    reg_check(REG_STATUS);
+    check_active_weights();
   endtask
 
   // A publication is lost to the one before it, ati_lost is cleared, and
