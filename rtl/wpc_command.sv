@@ -389,8 +389,8 @@ module wpc_command #(
   // Held fields toward the datapath
   // --------------------------------------------------------------------------
 
-  // The pending switch is masked in the cycle after it applies, and at once
-  // by a fabric reset, which cancels a switch that has not reached edge 2.
+  // The pending switch is masked in the cycle after it applies, and while
+  // the fabric reset level is low, which cancels it if that is before edge 2.
   assign sw_pending = sw_pending_q & hrst_level_n & !sw_applied;
   assign sw_commit  = field_index[0];
   assign sw_bank_en = field_index[1];

@@ -1,0 +1,175 @@
+.. ===========================================================================
+.. reset_repair.rst    Reset and track-start faults at the ports, repaired
+.. ===========================================================================
+
+==========================================
+Reset and track-start faults, repaired
+==========================================
+
+Release 1.1 (commit 89eac44) had four faults that the interface
+specification and the integration notes allow a user to reach: three shown
+at the ports by a zero-delay simulation and one read from the RTL. All four
+are in RTL that both blocks share. They are repaired at their causes in
+commit ce35ea3, and the bench has a check for each of the first three
+(commit bfdc622). The blocks built from the repaired RTL are release-8 and
+release-g7 (section 6).
+
+1. A second TRACK_START forgot a drop
+=====================================
+
+A ``TRACK_START`` with an image open loads the ring's drop flag, which
+drops every beat up to the next ``ts_tlast``. The flag was loaded afresh at
+each track start from the discard flag and the open state, and the first
+start had cleared the open state, so a second ``TRACK_START`` before the
+cut image's ``ts_tlast`` cleared the drop. The rest of the old image was
+then stored as the retry's image. The flag now keeps its value through a
+track start unless the beat taken in that cycle is the one that ends the
+drop (``wpc_fetch.sv``).
+
+2. A fabric reset with cclk stopped repeated a lost publication
+===============================================================
+
+A lost publication was sent as a toggle (``pub_lost``), whose compute end
+was cleared by the fabric reset only at a ``cclk`` edge, while the fabric
+end reset its copy at once and took the change at the next ``cclk`` start
+as a new loss. Losses now cross by a 4-phase handshake of their own
+(``u_core.u_ati.lost_req``, ``u_ahb.lost_ack``), with a pending flag for a
+loss while it is busy. Its fabric end first sees the request low after a
+reset of either domain, as the publication does, so no reset can create or
+repeat a loss.
+
+3. A short compute reset left STATUS.ready low
+==============================================
+
+The fabric end raised the hold line of the command link at the compute
+reset as it saw it at an ``s_hclk`` edge, but the compute end re-armed four
+cycles after its own reset with the hold still low. With a pulse shorter
+than about one ``s_hclk`` period plus 4 to 6 ``cclk`` cycles the compute end
+was armed before the hold rose, the fabric end waited for a disarm that
+never came, and ``STATUS.ready`` stayed low until a longer compute reset.
+The hold is now set at the fall of ``crst_n`` by the asynchronous output of
+the fabric domain's compute reset synchronizer, with no ``s_hclk`` edge, so
+it is up before any compute reset can end, and the compute end disarms
+whenever it sees the hold. The fabric end releases the hold after three
+settled samples of a disarmed compute end, counted from the clocked compute
+reset level.
+
+4. The other domain's reset used as data
+========================================
+
+The asynchronously asserted outputs of the reset synchronizers fed the
+logic of the other domain as data, through paths of different depths, so a
+reset falling in the setup window of an edge could reach some registers in
+one cycle and the rest in the next: a ``TABLE_WRITE`` could reach
+``WRITE_WAIT`` without ``tw_req`` and then wait in ``DRAIN`` for good, and a
+``SWITCH`` could change the bank without its weights. Each synchronizer now
+has two plain flops after its second stage (``level1``, ``level2``, output
+``rst_level_n``), and every use of the other domain's reset as data takes
+``level2``. The asynchronous outputs are kept for the hold line's set pin,
+which is the only place that takes one. The table below lists every place
+where a reset of the other domain is used as data, and how it reaches its
+flops now.
+
+========================  =================================  ===========================================
+Domain and reset          Use                                How it reaches the flops
+========================  =================================  ===========================================
+cclk, fabric reset        ``u_command`` arming: ``settle``,  ``link_rst_n`` = own reset and
+                          ``cmd_armed``                      ``u_hrst_sync_c.level2``
+cclk, fabric reset        ``u_command`` cancel: ``state``    ``cancel`` from ``level2``
+                          in every state that ends on it
+cclk, fabric reset        ``u_command`` fabric-reset         ``level2``
+                          branch: ``cmd_ack``,
+                          ``sw_pending_q``
+cclk, fabric reset        ``u_command.sw_pending`` into      ``level2``, one gate to ``apply_switch``
+                          ``u_input``: ``bank_active``,
+                          ``s2_commit``, ``sw_applied``
+cclk, fabric reset        ``u_core.u_ati`` publication:      ``level2`` in the synchronous reset
+                          ``pub_req``
+cclk, fabric reset        ``u_core.u_ati`` loss handshake:   ``level2`` in the synchronous reset
+                          ``lost_req``, ``lost_pending``
+hclk, compute reset       ``u_ahb.settle``                   ``u_crst_sync_h.level2``
+hclk, compute reset       ``u_ahb.link_settle``              ``level2`` (the edge detector of the
+                                                             reset start is removed)
+hclk, compute reset       ``u_ahb.link_hold``                set pin from ``u_crst_sync_h`` output,
+                                                             at the fall of ``crst_n``; no data use
+hclk, compute reset       ``STATUS.ready`` into the read     ``level2``
+                          data, ready and response
+                          registers
+hclk, compute reset       command end: ``cmd_req``,          ``level2``
+                          ``req_waiting``, ``busy``,
+                          ``status_error``
+hclk, compute reset       ``result_take``: ``result_q``      ``level2``
+hclk, compute reset       publication: ``pub_seen_low``,     ``level2``
+                          ``pub_ack``
+hclk, compute reset       loss handshake:                    ``level2``
+                          ``lost_seen_low``, ``lost_ack``
+hclk, compute reset       ``IRQ_STATUS.compute_reset``       ``level2``
+========================  =================================  ===========================================
+
+The boundary of a fabric reset against a ``SWITCH`` moves with the level
+flops two ``cclk`` edges earlier, from edge 2 of the ``wr_sos`` word to the
+edge before edge 1. The interface specification, section 9.3, gives the
+repaired boundary and the window in which either outcome may occur, and the
+``fabric_reset`` run checks a reset on each side of it.
+The sign-off crossing configuration keeps each reset crossing's two
+synchronizer stages in ``to`` and names the level flops and the hold line
+in its reasons. Naming the level flops in ``to`` failed the crossings check
+on release-8's placed database, since they are no crossing::
+
+    fail reset/s_hresetn: u_hrst_sync_c.level1, u_hrst_sync_c.level2: matches no crossing that an earlier entry has not taken
+
+With the names in the reasons, ``signoff run --only crossings -D
+final=3_place`` on that database passed 9 of 9 items. The SDC reason of the
+``s_hresetn`` bound into ``cclk`` now says that the port reaches the compute
+domain only at the clear pins of its reset synchronizer.
+
+5. Checks in the bench
+======================
+
+Each check was written from the interface specification and the
+integration notes, observes only the ports, and is part of an existing run.
+Each was seen to fail on the RTL of 6d34f84 with the bench of bfdc622,
+where the sign-off command's bench check gave 13 of 16 items::
+
+    run/test=abort: ERROR at 16402.000 ns: old images not dropped after two TRACK_STARTs: 509 and 508 of their last 680 beats taken in 4000 cycles
+    run/test=fabric_reset: ERROR at 21512.167 ns: IRQ_STATUS 00000002 127.5 ns after cclk restarted: ati_lost set with no publication since the fabric reset
+    run/test=compute_reset: ERROR at 16953.417 ns: STATUS 00000000: ready still low 2 us after crst_n was low for 0.879 ns from 14942.687 ns, s_hclk 100.0 MHz
+
+The table below gives the checks.
+
+=====================  ============================  ==================================================
+Fault                  Run                           Check
+=====================  ============================  ==================================================
+1, drop                ``test=abort``                two ``TRACK_START`` commands with no beat between,
+                                                     after a plain start and after the recovery of a
+                                                     compute reset; both rings must drop the 680 old
+                                                     beats, and the retry's codes match the model
+2, loss                ``test=fabric_reset``         a real loss, cleared; ``cclk`` stopped, a fabric
+                                                     reset, ``cclk`` restarted; ``IRQ_STATUS`` must stay
+                                                     0 and ``s_irq`` low
+3, ready               ``test=compute_reset``        ``crst_n`` pulses of 0.879 to 4.8 cycles at random
+                                                     phases, ``s_hclk`` at 100, 111, 125 and 150 MHz;
+                                                     ready within 2 us and a ``WEIGHT_READ`` accepted
+=====================  ============================  ==================================================
+
+On 6d34f84 the abort check fails on the dropped beats before the retry's
+codes are compared, because the ring that keeps the old beats fills and
+holds ``ts_tready`` low. 8 of the 20 pulses of the compute reset check
+fail with seed 1, at all four ``s_hclk`` rates, and the three runs fail
+with seeds 2 to 9 as well.
+
+The ``fabric_reset`` run checked a fabric reset a quarter cycle after edge 1
+of a ``SWITCH``'s start word, which had to cancel the switch. On the
+repaired RTL that reset falls after the new boundary, and the run failed
+there (``cycle 13184 lane 1: tc_code -16, expected 8``). The run now resets
+a quarter cycle after edge -1, where the switch must be cancelled, and a
+quarter cycle after edges 1 and 2, where it must apply in full, each with
+the checks of the bank, the weight registers and the active weights (commit
+6d4e098). Two scratch copies of the RTL, outside the repository, showed
+that both sides are checked: with ``sw_pending`` not masked by the reset
+level the cancelled case failed for seeds 1 to 5 (``ERROR at 13185.200 ns:
+cycle 13185 lane 1: tc_code -16, expected 8``), and with the compute end
+given the raw reset, as before the repair, the case after edge 1 failed for
+seeds 1 to 3 (``ERROR at 17495.200 ns: cycle 17495 lane 0: tc_code -3,
+expected -13``). All twelve runs pass, and ``fabric_reset`` passes with seeds
+1 to 5.
