@@ -175,19 +175,37 @@ Verify words and gaps give no code.
 
 The ATI terms of all transitions of write words are added into the sector
 total, which saturates at 2^32-1. Verify words add nothing. The total is
-open once a write word has been counted after the last publication.
+open once a write word has been counted after the last publication, whether
+or not that word holds a transition.
 
 An open total is published, and a new total starts at 0, at the next valid
 word with ``wr_sos`` (write or verify) or at an ``ATI_FLUSH`` command. A
 total that is not open is not published. The total published at a
-``wr_sos`` word holds exactly the write words before it. A published total
-appears in ``ATI_TOTAL``, ``ATI_COUNT`` steps by one, and
+``wr_sos`` word holds exactly the write words before it. Every write word
+is counted in one total only.
+
+``ATI_FLUSH`` closes the total in the cycle in which the command reaches the
+compute domain. Its total holds every write word whose cycle 0 ends at
+least 3 ``cclk`` cycles before the ``hclk`` edge at which the ``CMD`` write
+completes, and no word whose cycle 0 ends later than 2 ``cclk`` cycles
+before that edge. The word whose cycle 0 ends in between can fall in either
+total. A ``CMD`` write that completes within 2 ``hclk`` plus 3 ``cclk``
+cycles after ``STATUS.busy`` fell can find the acknowledge of the previous
+command still high. The request then waits for it, and the cut moves later
+by up to 1 ``hclk`` plus 3 ``cclk`` cycles.
+
+A published total appears in ``ATI_TOTAL``, ``ATI_COUNT`` steps by one, and
 ``IRQ_STATUS.ati_over`` is set if the total is greater than
 ``ATI_THRESHOLD`` as it is at the ``hclk`` edge at which ``ATI_TOTAL`` is
-updated. A publication that finds the previous one still crossing
-to the fabric domain is lost and sets ``IRQ_STATUS.ati_lost``. A sector
-lasts far longer than the crossing (under 40 ns), so this happens only with
-a flush right next to a ``wr_sos``.
+updated. A publication that finds the previous one still crossing to the
+fabric domain is lost. It sets ``IRQ_STATUS.ati_lost`` and changes neither
+``ATI_TOTAL`` nor ``ATI_COUNT``. Counted from the ``cclk`` edge at which a
+total closes, the crossing lasts more than 4 ``hclk`` plus 3 ``cclk``
+cycles and at most 6 ``hclk`` plus 5 ``cclk`` cycles. A total that closes
+within the shorter time after a published one is always lost, and one that
+closes after the longer time is never lost. A sector lasts far longer than
+the crossing, so a loss happens only with a flush right next to a
+``wr_sos``.
 
 5. Track rings
 ==============
@@ -207,11 +225,12 @@ buffer manager sends the two images one beat each in turn.
 ---------
 
 Ring reads have priority over stream writes, and each track reads one word
-in 16 cycles at the full rate. A word taken from the stream is available
-to the write bits that need it if it was taken at least 8 cycles before the
-cycle of the first word that needs it. Word ``w`` of the image is first
-needed by write word ``n`` when ``(offset + 4n + T + 2) >> 6`` reaches
-``w``, and the ring keeps each word until no later write word needs it.
+in 16 cycles at the full rate. A beat counts from the cycle in which it is
+at the pins with ``ts_tvalid`` and ``ts_tready`` high. A beat at the pins
+in cycle ``c-8`` or earlier is in time for the word at the pins in cycle
+``c``. Word ``w`` of the image is first needed by write word ``n`` when
+``(offset + 4n + T + 2) >> 6`` reaches ``w``, and the ring keeps each word
+until no later write word needs it.
 
 5.3 Underrun
 ------------
@@ -228,13 +247,14 @@ two status flags.
 
 ``TRACK_START`` takes the offsets from ``OFFSET``, empties both rings and
 restarts the write bit count at 0 for the next valid word. For each ring,
-if its current image has not ended (a beat was taken after the last
-``ts_tlast`` or track start and no ``ts_tlast`` has followed), or if the
-command's discard flag for that ring is set, the ring then drops every beat
-up to and including the next one with ``ts_tlast``. Beats after that form
-the new image. Firmware sets the discard flag when a compute reset cut an
-image short, because after a reset the block has no record of it. The
-buffer manager sends a new image only after its ``TRACK_START`` is done.
+a drop starts if its current image has not ended (a beat was taken after
+the last ``ts_tlast`` or track start and no ``ts_tlast`` has followed), or
+if the command's discard flag for that ring is set. A drop takes every beat
+up to and including the next one with ``ts_tlast``, and it goes on through
+any later ``TRACK_START`` until that beat. Beats after it form the new
+image. Firmware sets the discard flag when a compute reset cut an image
+short, because after a reset the block has no record of it. The buffer
+manager sends a new image only after its ``TRACK_START`` is done.
 
 The block is idle after at least 64 ``cclk`` cycles without a valid word
 and with ``STATUS.busy`` low. ``cclk`` may stop, or restart at another
@@ -309,7 +329,8 @@ Updates in flight across a switch follow these rules.
 
 * A coefficient update of the word of cycle ``c`` is written to the bank
   that its lookup used. It is dropped when a bank switch applies at a word
-  of cycles ``c+1`` to ``c+3``.
+  of cycles ``c+1`` to ``c+3``. A ``SWITCH`` to the bank that is already
+  active is no bank switch and drops no update.
 * A weight commit at the word of cycle ``s`` replaces every active weight,
   so a weight update of any word before ``s`` is lost. Updates of the
   word of cycle ``s`` and later apply to the committed weights.
@@ -333,8 +354,9 @@ The block owns transfers with ``s_hsel`` high and ``s_haddr[12]`` equal to
 ``id_strap``. The offset is ``s_haddr[11:0]``. Only word transfers
 (``s_hsize`` = 2) are served. A transfer of another size gets an ERROR
 response. A read of an unmapped offset returns 0 and a write to one is
-ignored, both with OKAY. Reserved bits read 0. The table below lists the
-registers.
+ignored, both with OKAY. A write to a read-only register (``ID``,
+``CMD_RESULT``, ``STATUS``, ``ATI_TOTAL`` or ``ATI_COUNT``) is ignored with
+OKAY as well. Reserved bits read 0. The table below lists the registers.
 
 ==========  ==================  ======  ==========  ===================================
 Offset      Name                Access  Reset       Fields
@@ -345,7 +367,9 @@ Offset      Name                Access  Reset       Fields
 0x008       ``OFFSET``          RW      0           [5:0] offset of n-1,
                                                     [13:8] offset of n-2
 0x00C       ``ATI_THRESHOLD``   RW      0xFFFFFFFF  [31:0]
-0x010       ``CMD``             RW      0           see section 8
+0x010       ``CMD``             RW      0           last accepted write in [22:16],
+                                                    [14:8] and [6:0], whatever the
+                                                    opcode, other bits 0 (section 8)
 0x014       ``CMD_DATA``        RW      0           table write data
                                                     {coef[17:0], atiw[13:0]}
 0x018       ``CMD_RESULT``      RO      0           result of the last read command
@@ -383,10 +407,18 @@ Bit     Name             Meaning
 9       underrun2 (c)    ring n-2 underrun since the last ``TRACK_START``
 ======  ===============  =================================================
 
+Bits 3 to 5 are valid while ``STATUS.ready`` is high. They come from
+compute registers with a synchronous reset, which keep stale values while
+``cclk`` is stopped or has never run.
+
 ``s_irq`` is high when any bit of ``IRQ_STATUS`` AND ``IRQ_ENABLE`` is
 set, or when ``n_irq`` is high. ``IRQ_STATUS.underrun`` is set when either
-underrun flag rises. ``IRQ_STATUS.compute_reset`` is set when the compute
-domain enters reset.
+underrun flag rises. ``IRQ_STATUS.compute_reset`` is set in every
+``s_hclk`` cycle in which the fabric domain sees the compute domain in
+reset, up to the fourth ``s_hclk`` edge after ``crst_n`` rises. A write
+that clears it during a compute reset therefore has no effect. At power-up
+it is set unless ``crst_n`` rises more than 4 ``s_hclk`` cycles before the
+first ``s_hclk`` edge at which ``s_hresetn`` is high.
 
 8. Commands
 ===========
@@ -419,14 +451,16 @@ Opcode  Name             Fields and action
                          ``{coef, atiw}`` in ``CMD_RESULT``
 6       ``WEIGHT_READ``  [22:16] index: ``w1[t]`` at ``t``, ``w2[t]`` at
                          ``T+t``, ``v1[t]`` at ``2T+t``, ``v2[t]`` at
-                         ``3T+t``; result sign-extended in ``CMD_RESULT``
+                         ``3T+t``; result sign-extended in ``CMD_RESULT``.
+                         An index of ``4T`` or more gives 0 without an error
 7       ``ATI_FLUSH``    publishes the open total now
 ======  ===============  ======================================================
 
 ``CONFIG``, ``TRACK_START`` and the table and weight commands are made
 between tracks or between sectors, because the word at which they act is
-not defined. A ``SWITCH`` posted at least 40 cycles of ``cclk`` and 4 of
-``hclk`` before a ``wr_sos`` word applies at that word.
+not defined. A ``SWITCH`` applies at a ``wr_sos`` word whose cycle 0
+begins at least 1 ``hclk`` cycle plus 6 ``cclk`` cycles after the ``hclk``
+edge at which the ``CMD`` write completes.
 
 9. Resets
 =========
@@ -455,42 +489,61 @@ release is served.
 Each reset also reaches the other domain, which clears its end of every
 crossing. The table below gives the state after each reset alone.
 
-============================  ===============================  ===============================
-State                         After ``crst_n`` alone           After ``s_hresetn`` alone
-============================  ===============================  ===============================
-fabric registers,             kept                             reset values
+============================  ==================================  ==================================
+State                         After ``crst_n`` alone              After ``s_hresetn`` alone
+============================  ==================================  ==================================
+fabric registers,             kept                                reset values
 ``IRQ_ENABLE``
-shadow weights                kept                             kept
-``IRQ_STATUS``                ``compute_reset`` set            cleared
-active weights                all 0                            kept
-active bank                   0                                kept
-LMS enables, MU, MU_W in the  0 (LMS off)                      kept; LMS goes on adapting
-compute domain                                                 with them
-offsets, rings, write bit     0, empty, no track started       kept
+shadow weights                kept                                kept
+``IRQ_STATUS``                ``compute_reset`` set               cleared
+active weights                all 0                               kept
+active bank                   0                                   kept
+LMS enables, MU, MU_W in the  0 (LMS off)                         kept; LMS goes on adapting
+compute domain                                                    with them
+offsets, rings, write bit     0, empty, no track started          kept
 count
-ATI sector total              0, not open                      kept; a publication crossing
-                                                               at the reset is lost
-table contents                kept                             kept
-open command                  ends with ``STATUS.error``       one not yet started in the
-                                                               compute domain is dropped, one
-                                                               started there may complete; a
-                                                               pending ``SWITCH`` is never
-                                                               applied, see below
-``STATUS.ready``              low until the compute domain is  low until the compute end of the
-                              out of reset                     command crossing is idle
-============================  ===============================  ===============================
+ATI sector total              0, not open. A publication, or an   kept; a publication crossing
+                              ``ati_lost`` report, whose total    at the reset is lost
+                              closed less than one ``s_hclk``
+                              cycle before ``crst_n`` falls can
+                              be lost without ``ati_lost``
+table contents                kept, except that the LMS update    kept
+                              of a verify word is lost if
+                              ``crst_n`` falls before edge 5 of
+                              that word
+open command                  ends with ``STATUS.error``, and     one not yet started in the
+                              may already have acted (for         compute domain is dropped, one
+                              example a ``TABLE_WRITE`` may       started there may complete; a
+                              have written its entry)             pending ``SWITCH`` is never
+                                                                  applied, see below
+``STATUS.ready``              low until the compute domain is     low until the compute end of the
+                              out of reset, high within           command crossing is idle, high
+                              10 ``s_hclk`` plus 6 ``cclk``       within 5 ``s_hclk`` plus 8
+                              cycles after ``crst_n`` rises       ``cclk`` cycles after the first
+                                                                  ``s_hclk`` edge at which
+                                                                  ``s_hresetn`` is high
+============================  ==================================  ==================================
 
 While ``STATUS.ready`` is low every posted command is refused with an ERROR
 response. After a fabric reset the compute end is idle only once ``cclk``
 runs, so a stopped ``cclk`` keeps ``STATUS.ready`` low and no command can
-complete against a stale acknowledge. Firmware reads ``STATUS`` bits 3 to
-5 to learn the compute state after a reset of either domain.
+complete against a stale acknowledge. After a reset of both domains
+``STATUS.ready`` rises within 10 ``s_hclk`` plus 8 ``cclk`` cycles after the
+later of the rise of ``crst_n`` and the first ``s_hclk`` edge at which
+``s_hresetn`` is high. With ``cclk`` stopped, each of these times counts
+from the restart of ``cclk`` if that is later. Firmware reads ``STATUS``
+bits 3 to 5 once ``STATUS.ready`` is high to learn the compute state after
+a reset of either domain.
 
 A ``SWITCH`` takes effect at edge 2 of its ``wr_sos`` word, where the bank
-changes, and its weights are loaded at edge 3. A fabric reset that begins
-before edge 2 cancels it, and one that begins after edge 2 leaves it
-applied in full, bank and weights alike, because the shadow weights have no
-reset.
+changes, and its weights are loaded at edge 3. The compute end sees the
+fall of ``s_hresetn`` itself, whichever ``s_hclk`` edge samples it, and
+takes it into its reset level at the ``cclk`` edge at which cycle 0 of the
+word begins (edge 0). A fall of ``s_hresetn`` before edge 0 cancels the
+``SWITCH``, and a fall after edge 0 leaves it applied in full, bank and
+weights alike, because the shadow weights have no reset. A fall within the
+setup and hold window of the first reset-level flop at edge 0 can give
+either outcome.
 
 10. Collisions
 ==============
