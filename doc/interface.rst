@@ -205,7 +205,7 @@ cycles and at most 6 ``hclk`` plus 5 ``cclk`` cycles. A total that closes
 within the shorter time after a published one is always lost, and one that
 closes after the longer time is never lost. A sector lasts far longer than
 the crossing, so a loss happens only with a flush right next to a
-``wr_sos``.
+``wr_sos``, or with two ``wr_sos`` words closer than a sector.
 
 5. Track rings
 ==============

@@ -278,9 +278,10 @@ transfer, and a loss while it is busy waits for it to be idle.
 The compute end of the command link also waits for a hold line from the
 fabric end. The fabric end raises the hold at its own reset and, through
 the asynchronous output of its compute reset synchronizer, at the fall of
-``crst_n`` with no ``hclk`` edge. It drops the hold after three settled
-samples, taken with both resets released, that show the compute end's
-flag low. The compute end arms only while it sees the hold low, four
+``crst_n`` with no ``hclk`` edge, and the set lasts until that synchronizer
+is released. The fabric end then drops the hold at a sample of the compute
+end's flag, taken after the reset began, that shows it low, and after its
+own reset only once three samples have followed the release. The compute end arms only while it sees the hold low, four
 cycles after either reset, and disarms if it sees the hold while armed.
 The hold is therefore up before a compute reset of any width can end, and
 the fabric end sees each reset through a disarmed compute end whatever the
