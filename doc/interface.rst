@@ -514,8 +514,8 @@ table contents                kept, except that the LMS update    kept
 open command                  ends with ``STATUS.error``, and     one not yet started in the
                               may already have acted (for         compute domain is dropped, one
                               example a ``TABLE_WRITE`` may       started there may complete; a
-                              have written its entry)             pending ``SWITCH`` is never
-                                                                  applied, see below
+                              have written its entry)             pending ``SWITCH`` is cancelled
+                                                                  or applied in full, see below
 ``STATUS.ready``              low until the compute domain is     low until the compute end of the
                               out of reset, high within           command crossing is idle, high
                               10 ``s_hclk`` plus 6 ``cclk``       within 5 ``s_hclk`` plus 8
