@@ -173,3 +173,40 @@ given the raw reset, as before the repair, the case after edge 1 failed for
 seeds 1 to 3 (``ERROR at 17495.200 ns: cycle 17495 lane 0: tc_code -3,
 expected -13``). All twelve runs pass, and ``fabric_reset`` passes with seeds
 1 to 5.
+
+6. Both blocks from the repaired RTL
+====================================
+
+release-8 (the 1.0 GHz block) and release-g7 (the grade) ran ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` (with ``GRADE=1100`` for the grade) in
+fresh clones of ce35ea3 with empty build folders, side by side, the grade
+at a lower priority. Both clones were moved to 8257001 during their
+detailed route, which changes the ECO stage (hold repaired to 10 ps in
+both blocks) and no input of an earlier stage, and to 50b3a1a, whose
+later changes are the testbench, documents, the sign-off configuration's
+reasons and one RTL comment, with which synthesis gives the same netlist
+byte for byte (SHA-256 48638ce2...). The stage reports, at SS and FF:
+
+===========================  =========  =========  ==========  ===========  =====
+Run and stage                cclk       hclk       path delay  hold (FF)    Util.
+                             setup SS   setup SS   setup SS    cclk/hclk    (%)
+===========================  =========  =========  ==========  ===========  =====
+release-8 placement          +26.0      +4.1       -           -            -
+release-8 clock tree         +11.9      +5.7       +5.0        +9.5/+12.7   53.7
+release-8 global route       +16.7      +15.6      -2.5        +14.0/+15.0  53.9
+release-8 detailed route     +33.3      +9.1       +42.0       +7.8/+10.3   53.9
+release-g7 placement         +11.1      +0.6       -           -            -
+release-g7 clock tree        +8.4       +5.5       +51.9       +4.5/+13.5   54.3
+release-g7 global route      +4.4       +15.3      +52.3       +5.4/+15.0   54.4
+release-g7 detailed route    +8.6       +19.1      +50.1       +5.5/+11.2   54.4
+===========================  =========  =========  ==========  ===========  =====
+
+Global route of release-8 left five paths of the path delay group up to
+2.5 ps over their bound (TNS -3.8 ps), which the detailed route took to
++42.0 ps. Both netlists fill more of the core than release-6 and
+release-g5 did (53.3% and 53.8%), with synthesis at the same area
+(10,241.5 um2 against 10,240.6 um2, 48,651 cells): the difference lies in
+the buffers of placement and the clock tree stage, whose hold repair
+varies most between builds (the plan, section 13.3). The ECO stage found
+9 (release-8) and 8 (release-g7) endpoints under its 10 ps hold margin at
+FF and inserted 9 and 6 hold buffers before its full reroute.

@@ -30,7 +30,8 @@ in [runs/](runs/README.rst).
 
 The table below gives each target of the specification against the
 measured figure, with the run that measured it. Both columns are release
-1.1 (section "Releases"): `release-7`, the 1.0 GHz block, and
+1.1 (section "Releases"), built from the RTL before the reset repair of
+the Status section: `release-7`, the 1.0 GHz block, and
 `release-g6`, the 1.1 GHz grade, each judged by `make signoff THREADS=8
 SIGNOFF_ARGS=--release` (with `GRADE=1100` for the grade): the sign-off
 command's figures under its release bars, the project's own scripts for
@@ -75,55 +76,46 @@ run signoff-2, at commit 0e408fe, on the build of route-2.
 
 ## Status
 
-Both blocks are built from the RTL with the hold line of the command link
-(below) and judged by the sign-off command at this commit's files:
+The RTL of commit ce35ea3 repairs four faults of release 1.1 and every
+release before it, all at the resets and at a track start, which the
+interface specification and the integration notes allow a user to reach:
 
-- the 1.0 GHz block, run release-7: the `--record` run gave `SIGNOFF PASS
-  pangani_wpc: 28 passed`, every own script and the four-state reset
-  check passed; its run under the release bars (`make signoff THREADS=8
-  SIGNOFF_ARGS=--release`) gave `SIGNOFF PASS pangani_wpc: 29 passed`,
-  with every own script and the reset check passing;
-- the 1.1 GHz grade, run release-g6: its `--record` run failed only on a
-  pending row under which nothing failed any more (the slew row, now
-  removed), every own script, the reset check and the pin order
-  comparison passed; its run under the release bars (`make signoff GRADE=1100 THREADS=8
-  SIGNOFF_ARGS=--release`) gave `SIGNOFF PASS pangani_wpc_1100: 29
-  passed`, with every own script passing.
+- a second `TRACK_START` before the `ts_tlast` of a cut image forgot the
+  drop that the first had begun, and the retry aligned the rest of the old
+  image as its own;
+- a fabric reset with `cclk` stopped could set an old `ati_lost` again
+  when `cclk` restarted;
+- a `crst_n` pulse of a few `cclk` cycles with a slow `s_hclk` left
+  `STATUS.ready` low until the next, longer compute reset;
+- each domain used the asynchronous output of the other's reset
+  synchronizer as data, so a reset falling in a setup window could leave a
+  table command open for good or apply half a `SWITCH`.
 
-release-7 and release-g6 are the builds of release-6 and release-g5
-(fresh clones, run with `make signoff THREADS=8`), continued from their
-routed databases once commit 76548e4 had changed the ECO stage, the only
-flow file that changed between those runs and this commit: each stage
-reruns when the content of its inputs changes, and the stamps kept every
-stage up to the detailed route. The ECO stage now gives a logic gate on a
-net with a slew miss the next stronger cell of its function (one NAND2x1
-in each block; the grade's slew miss of release-g5), gives a northward
-feedthrough chain whose request comes more than 15 ps after the clock a
-stronger middle stage (the grade's `s_haddr[4]` match went from 21.9 to
-15.5 ps at SS), and repairs hold to 20 ps in the 1.0 GHz block (409
-buffers, utilization from 53.33% to 53.85%, inside the band of 53.5% to
-54.5%). The records are in
-[runs/grade_1100.rst](runs/grade_1100.rst), section "release-7 and
-release-g6", and runs/signoff.csv holds both blocks' figures from the
-`--record` runs.
+The RTL now keeps a drop through any later track start, sends losses by a
+handshake of their own, sets the hold line of the command link at the fall
+of `crst_n`, and takes the other domain's reset only from two clocked flops
+after its synchronizer (the plan, sections 5 and 6; the design review, C6
+to C9). The testbench has a check for each of the first three, each seen
+to fail on the RTL of release 1.1, and its `fabric_reset` run checks a
+fabric reset on both sides of the `SWITCH` boundary, which the repair
+moves (the interface specification, section 9.3). The integration notes,
+section 5, list the faults of each earlier release. The record is
+[runs/reset_repair.rst](runs/reset_repair.rst).
 
-A fault of both blocks was found with the grade: after a fabric-only reset
-(`s_hresetn` alone), `STATUS.ready` can stay low, and every `CMD` write be
-refused, until the next compute reset. The compute end of the command link
-re-arms four `cclk` cycles after it sees the fabric reset end, and the
-fabric end sets its link only on seeing it disarmed three `s_hclk` cycles
-after the reset; with `s_hclk`'s period more than about 2.6 times `cclk`'s
-it never does. At the specification's 1.0 GHz and 400 MHz (a ratio of 2.5)
-the bench passes, so the 1.0 GHz sign-off did not show it; at 1.0 GHz with
-`s_hclk` at 370 MHz or slower, and at the grade's 909 ps with 400 MHz, the
-`fabric_reset` run fails (a copy of the bench with `s_hclk`'s period as an
-argument, outside the repository; runs/grade_1100.rst, "The fabric-reset
-fault"). The RTL now holds the compute end disarmed until the fabric end
-has seen it disarmed (a hold line, `u_ahb.link_hold`; the plan, section on
-the command link, and the design review, C5). Releases 1.0 and 1.0.1 and
-the grade's release-g4 were built before it, and the integration notes,
-section 5, give the limit that holds for them. release-7 and release-g6
-are built from the RTL with the hold line.
+Both blocks are being rebuilt from this RTL in fresh clones with empty
+build folders (runs release-8 and release-g7, `make signoff THREADS=8
+SIGNOFF_ARGS=--record`, with `GRADE=1100` for the grade), and are not yet
+signed off at this commit. At detailed route, at SS and FF, they give:
+
+| Run | cclk setup | hclk setup | path delay | hold at FF, cclk / hclk | utilization |
+|---|---|---|---|---|---|
+| release-8, 1.0 GHz | +33.3 ps | +9.1 ps | +42.0 ps | +7.8 / +10.3 ps | 53.9% |
+| release-g7, 909 ps | +8.6 ps | +19.1 ps | +50.1 ps | +5.5 / +11.2 ps | 54.4% |
+
+The ECO stage now repairs hold to 10 ps in both blocks (release-7
+repaired the 1.0 GHz block to 20 ps to bring release-6's 53.33% into the
+utilization band). Releases 1.1 and earlier stay as recorded below, with
+the faults above.
 
 Open, or thinner than the targets:
 
@@ -143,9 +135,6 @@ Open, or thinner than the targets:
   built alike, but the detailed route can lengthen one wire of a chain,
   and the ECO stage makes up for it with a stronger middle stage. A chain
   whose wire grows by more than that stage can make up is not handled.
-- Hold repair to 20 ps in the 1.0 GHz block serves the utilization band
-  as much as the hold margin: the outline was sized for release-3's
-  netlist, and the netlist with the hold line needed 108 um2 less repair.
 - The ECO stage reroutes the whole block after any change. An
   incremental ECO (the nets it touched, with the tree builder's
   non-default rules taken off the 336 clock nets, in rounds until every
@@ -168,15 +157,17 @@ Open, or thinner than the targets:
   final DEF and netlist. Which bytes differ was not examined.
 
 The testbench (tb/pangani_wpc_tb.sv, with the reference model in
-model/wpc_ref_model.sv) has twelve runs, all passing on the RTL and on the
-synthesized and final netlists in the sign-off gate-level simulation.
-Coverage and the mutation bars pass. Three drawn mutants survive, each
+model/wpc_ref_model.sv) has twelve runs, all passing on the RTL of this
+commit (`signoff run --only bench,mutants,coverage`, 16 of 16 bench items,
+97.0% of lines and 96.0% of branches). Two drawn mutants survive, each
 checked by a directed probe and left because the specification does not
 define what it changes: a `WEIGHT_READ` wait two cycles shorter with the
-same result (`wpc_command.sv`, `wait_count[1]`), the reset value of the
-fabric-side record of the compute reset, which only delays an internal flag
-by a cycle (`wpc_ahb.sv`, `crst_seen_last`), and `rdata_q` loaded in cycles
-where AHB-Lite leaves `HRDATA` undefined (`wpc_ahb.sv`, `read_pending`).
+same result (`wpc_command.sv`, `wait_count[1]`), and `rdata_q` loaded in
+cycles where AHB-Lite leaves `HRDATA` undefined (`wpc_ahb.sv`,
+`read_pending`). The reference model treats a `SWITCH` to the bank
+already active, with an LMS update in flight, as a stimulus error, where
+the RTL and the interface specification drop nothing, so the bench does
+not drive that case.
 
 What the sign-off command left out, as its notes say: the RTL comparison
 and the netlist equivalence hold `scan_en` and `test_mode` at 0, and 24 of
@@ -263,11 +254,13 @@ figures and the trials.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2b9c760 ("Keep the shadow weights across a
-fabric reset and apply a SWITCH whole"), the last change to `rtl/`. The
-full pass to GDS and the whole sign-off run called for no further RTL
-change. From here on, an RTL change needs a reason from a report, a review
-or a failing test, recorded in [runs/](runs/README.rst) with the change.
+The RTL was frozen at commit 2b9c760 ("Keep the shadow weights across a
+fabric reset and apply a SWITCH whole"). It has changed since for the
+command link's hold line (release 1.1) and for the reset repair of commit
+ce35ea3, each for a failing test recorded in [runs/](runs/README.rst), and
+for one comment (eb769ed), with which synthesis gives the same netlist.
+An RTL change needs a reason from a report, a review or a failing test,
+recorded in runs/ with the change.
 
 ## Building
 
