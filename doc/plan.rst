@@ -309,10 +309,12 @@ until then, and commands are refused instead of lost.
 7. Test
 =======
 
-Full scan replaces every flop except those of the reset synchronizers, the
-hold line of the command link and the first stages of the synchronizers. The chains are split by clock
-domain, as listed in the table below. No lockup latch is needed, and no
-chain ends on a synchronizer.
+Full scan replaces every flop except the two asynchronously cleared stages
+of each reset synchronizer, the hold line of the command link and the
+first stages of the synchronizers. The reset-level flops after a reset
+synchronizer are scan flops. The chains are split by clock domain, as
+listed in the table below. No lockup latch is needed, and no chain ends on
+the first stage of a synchronizer.
 
 ======  ==========  ==============  ======================================
 Chains  Clock       Ports           Limit
