@@ -105,12 +105,12 @@ section 5, list the faults of each earlier release. The record is
 Both blocks are being rebuilt from this RTL in fresh clones with empty
 build folders (runs release-8 and release-g7, `make signoff THREADS=8
 SIGNOFF_ARGS=--record`, with `GRADE=1100` for the grade), and are not yet
-signed off at this commit. At detailed route, at SS and FF, they give:
+signed off at this commit. Their ECO stage reports, at SS and FF, give:
 
 | Run | cclk setup | hclk setup | path delay | hold at FF, cclk / hclk | utilization |
 |---|---|---|---|---|---|
-| release-8, 1.0 GHz | +33.3 ps | +9.1 ps | +42.0 ps | +7.8 / +10.3 ps | 53.9% |
-| release-g7, 909 ps | +8.6 ps | +19.1 ps | +50.1 ps | +5.5 / +11.2 ps | 54.4% |
+| release-8, 1.0 GHz | +34.4 ps | +15.1 ps | +42.5 ps | +9.9 / +10.4 ps | 53.9% |
+| release-g7, 909 ps | +4.2 ps | +15.1 ps | +49.9 ps | +7.2 / +10.4 ps | 54.4% |
 
 The ECO stage now repairs hold to 10 ps in both blocks (release-7
 repaired the 1.0 GHz block to 20 ps to bring release-6's 53.33% into the
