@@ -1,19 +1,19 @@
 name,figure,value
 pangani_wpc,bench_latency_cycles,6
 pangani_wpc,bench_throughput_gbps,4
-pangani_wpc,cell_area_um2,7188.77
+pangani_wpc,cell_area_um2,7194.54
 pangani_wpc,core_area_um2,20831.9
 pangani_wpc,die_area_um2,22175.6
-pangani_wpc,excepted_endpoints,10238
+pangani_wpc,excepted_endpoints,10002
 pangani_wpc,exceptions,14
-pangani_wpc,hold_slack_ns,0.015028
-pangani_wpc,max_delays_ns,27.6965
+pangani_wpc,hold_slack_ns,0.00986
+pangani_wpc,max_delays_ns,27.6776
 pangani_wpc,period_ns,1
-pangani_wpc,power_mw,81.0877
-pangani_wpc,setup_slack_ns,0.01047
-pangani_wpc,synth_cells,48372
-pangani_wpc,timed_endpoints,24432
-pangani_wpc,wire_length_um,353286
+pangani_wpc,power_mw,81.4909
+pangani_wpc,setup_slack_ns,0.015118
+pangani_wpc,synth_cells,48643
+pangani_wpc,timed_endpoints,24448
+pangani_wpc,wire_length_um,363368
 pangani_wpc_1100,bench_latency_cycles,6
 pangani_wpc_1100,bench_throughput_gbps,4.4
 pangani_wpc_1100,cell_area_um2,7173.71
