@@ -205,23 +205,23 @@ The SoC balances its clock to the two instances with the insertion delay
 of each tree, from the clock pin to the clock pins of the registers and
 SRAMs. The table below gives the earliest and latest sink at each corner,
 with the routed parasitics of the final block, as the project's own check
-``insertion_delay`` measured them in the 1.0 GHz block's release run of release 1.1
-(release-7). The SRAM clock pins are timed with the
+``insertion_delay`` measured them in the 1.0 GHz block's run release-8,
+built from the current RTL. The SRAM clock pins are timed with the
 macros' typical-only models at every corner, so their arrivals rest on an
 estimate.
 
 ======  ==============================  ==========  ==========
 Corner  Clock and sinks                 Earliest    Latest
 ======  ==============================  ==========  ==========
-SS      ``cclk``, 3,162 registers       225.9 ps    291.4 ps
-SS      ``cclk``, 12 SRAM pins          247.2 ps    304.6 ps
-SS      ``s_hclk``, 1,240 registers     235.6 ps    300.7 ps
-TT      ``cclk``, 3,162 registers       175.2 ps    236.9 ps
-TT      ``cclk``, 12 SRAM pins          189.9 ps    245.5 ps
-TT      ``s_hclk``, 1,240 registers     178.8 ps    227.5 ps
-FF      ``cclk``, 3,162 registers       147.1 ps    207.6 ps
-FF      ``cclk``, 12 SRAM pins          158.2 ps    213.6 ps
-FF      ``s_hclk``, 1,240 registers     146.1 ps    187.4 ps
+SS      ``cclk``, 3,167 registers       232.2 ps    305.8 ps
+SS      ``cclk``, 12 SRAM pins          280.1 ps    299.8 ps
+SS      ``s_hclk``, 1,239 registers     209.7 ps    291.6 ps
+TT      ``cclk``, 3,167 registers       180.4 ps    246.4 ps
+TT      ``cclk``, 12 SRAM pins          219.7 ps    238.1 ps
+TT      ``s_hclk``, 1,239 registers     159.5 ps    224.5 ps
+FF      ``cclk``, 3,167 registers       150.7 ps    215.1 ps
+FF      ``cclk``, 12 SRAM pins          186.7 ps    205.8 ps
+FF      ``s_hclk``, 1,239 registers     131.6 ps    187.6 ps
 ======  ==============================  ==========  ==========
 
 The Liberty views carry the same trees as ``min_clock_tree_path`` and
@@ -233,15 +233,15 @@ The Liberty views carry the same trees as ``min_clock_tree_path`` and
 The upper instance of a pair sees its clock, reset and requests through
 the lower one. The table below gives the feedthrough delays of the lower
 instance, with a ``BUFx4`` driver and a 5 fF load, as the project's own
-check ``feedthrough`` measured them in release-7. The clock-to-request match is the
+check ``feedthrough`` measured them in release-8. The clock-to-request match is the
 largest difference between the rising ``s_hclk`` to ``n_hclk`` delay and
 either edge of any request feedthrough.
 
 ======  ==============  ==============  ==============  ===============
 Corner  Clock           Worst request   Worst response  Match
 ======  ==============  ==============  ==============  ===============
-SS      111.4 ps        124.2 ps        180.5 ps        12.8 ps
-FF       68.9 ps         75.5 ps        107.1 ps        8.2 ps
+SS      113.1 ps        123.8 ps        176.1 ps        18.1 ps
+FF       70.2 ps         74.3 ps        105.8 ps        12.7 ps
 ======  ==============  ==============  ==============  ===============
 
 The limits are 200 ps for every feedthrough and 20 ps for the match.
@@ -417,24 +417,24 @@ pins. In a hierarchy the limit is shared out between the levels, because
 their drops add. The SoC grid must therefore keep its own drop to the M9
 pins within what is left after the block's share.
 
-The table below gives the figures of the sign-off command in release-7,
-the 1.0 GHz block's release run of release 1.1, on the sustained workload (``test=workload``, 15.4 us of traffic at 4.0 Gb/s) at the typical
+The table below gives the figures of the sign-off command in release-8,
+the 1.0 GHz block built from the current RTL, on the sustained workload (``test=workload``, 15.4 us of traffic at 4.0 Gb/s) at the typical
 corner, with the routed parasitics.
 
 ==========================  ==========  ===================================
 Figure                      Value       Basis
 ==========================  ==========  ===================================
-Total power                 81.1 mW     cells and SRAMs
-Standard cells              19.7 mW     clock tree, registers and logic
+Total power                 81.5 mW     cells and SRAMs
+Standard cells              20.1 mW     clock tree, registers and logic
 SRAMs, models               33.3 mW     estimate, typical-only SRAM models
 SRAMs, added                28.0 mW     estimate, 4 mW and 3 mW a macro
 Leakage                     1.1 mW      typical corner, in the above
-VDD drop, worst             12.1 mV     1.73% of 0.7 V
-VSS rise, worst             12.8 mV     1.82% of 0.7 V
+VDD drop, worst             11.9 mV     1.70% of 0.7 V, lane 1 table macro
+VSS rise, worst             12.5 mV     1.78% of 0.7 V, lane 2 table macro
 ==========================  ==========  ===================================
 
-The block therefore takes up to 1.82 of the 2% per rail, and about 0.18%
-(1.2 mV) is left for the SoC grid down to the M9 pins if the chain is held
+The block therefore takes up to 1.78 of the 2% per rail, and about 0.22%
+(1.5 mV) is left for the SoC grid down to the M9 pins if the chain is held
 to 2% end to end. The SRAM figures are estimates, because the macros have
 typical-only models without characterized power. The specification adds
 4 mW for each ring macro and 3 mW for each table macro to the power that
@@ -443,22 +443,21 @@ rail by rail on the same basis and shows where the worst drop lies. It
 names the database and run that it came from, and the sign-off command's
 figures above remain the signed-off ones.
 
-The IR report of release-7 agrees with the sign-off command within
-0.1 mV, as the table below shows. Its worst points lie at standard cells
-near a ``cclk`` tree buffer at about (76.5, 84) um, where the sign-off
-command also finds them; the worst SRAM supply node reads 11.8 mV (VDD)
-and 12.3 mV (VSS). Its standard cells draw 24.9 mW against the 19.7 mW of
-the sign-off command, because its activity comes from a zero-delay
-gate-level simulation of 2,048 cycles. The IR report of release 1.0 read
-18.7 mV and 19.5 mV, because its solver session counted each SRAM's model
-power twice; release 1.0.1 corrected it (the run records, release-2 and
-release-3).
+The IR report of release-8 reads up to 0.3 mV under the sign-off command,
+as the table below shows. Its worst points on both rails lie at the supply
+nodes of the lane table SRAMs, where the sign-off command also finds them,
+and the worst standard cells read 9.0 mV (VDD, a ``cclk`` leaf buffer) and
+9.8 mV (VSS). Its standard cells draw 25.3 mW against the 20.1 mW of the
+sign-off command, because its activity comes from a zero-delay gate-level
+simulation of 2,048 cycles. The IR report of release 1.0 read 18.7 mV and
+19.5 mV, because its solver session counted each SRAM's model power twice;
+release 1.0.1 corrected it (the run records, release-2 and release-3).
 
 ======  ===================  =====================  ======================
 Rail    Sign-off command     IR report, worst       IR report, worst SRAM
 ======  ===================  =====================  ======================
-VDD     12.1 mV (1.73%)      12.0 mV (1.72%), cell  11.8 mV (1.68%)
-VSS     12.8 mV (1.82%)      12.8 mV (1.82%), cell  12.3 mV (1.75%)
+VDD     11.9 mV (1.70%)      11.8 mV (1.68%), SRAM  11.8 mV (1.68%)
+VSS     12.5 mV (1.78%)      12.2 mV (1.74%), SRAM  12.2 mV (1.74%)
 ======  ===================  =====================  ======================
 
 9. Scan
@@ -471,8 +470,8 @@ block, stitched by location during placement.
 ======  ==========================================  ==========  ==========================
 Chains  Ports                                       Clock       Flops
 ======  ==========================================  ==========  ==========================
-0 to 5  ``scan_in[5:0]``, ``scan_out[5:0]``         ``cclk``    525, 526, 526, 525, 526, 526
-6, 7    ``scan_in[7:6]``, ``scan_out[7:6]``         ``s_hclk``  614, 615
+0 to 5  ``scan_in[5:0]``, ``scan_out[5:0]``         ``cclk``    526, 527, 526, 527, 526, 527
+6, 7    ``scan_in[7:6]``, ``scan_out[7:6]``         ``s_hclk``  613, 614
 ======  ==========================================  ==========  ==========================
 
 The scan flops have only an inverted output, so each chain inverts along

@@ -87,8 +87,8 @@ release-7   sign-off, ECO     20     +41.9      +10.5     0          +15.0      
             of 76548e4
 release-g6  sign-off, ECO     20     +13.0      +16.9     0          +9.4       0         0      7,174       grade_1100.rst
             of 76548e4, 909
-release-8   detailed route,   20     +33.3      +9.1      0          +7.8       0         0      7,194       reset_repair.rst
-            ce35ea3
+release-8   sign-off,         20     +34.4      +15.1     0          +9.9       0         0      7,195       reset_repair.rst
+            record, ce35ea3
 release-g7  detailed route,   20     +8.6       +19.1     0          +5.5       0         0      7,303       reset_repair.rst
             ce35ea3, 909 ps
 ==========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
@@ -115,7 +115,8 @@ ECO stage of 76548e4; their rows give the final stage report, and both
 passed the sign-off command under the release bars
 (runs/grade_1100.rst). release-8 and release-g7 are both blocks from the
 repaired reset RTL of ce35ea3, in fresh clones with empty build folders;
-their rows give the detailed route stage report.
+release-8's row gives its final stage report and the sign-off command's
+hold; release-g7's its detailed route stage report.
 
 The TNS of grt-1 is that of the path delay group, all of it on the request
 feedthroughs, whose bound missed the clock latency. place-1 used the plan's

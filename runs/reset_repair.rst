@@ -210,3 +210,50 @@ the buffers of placement and the clock tree stage, whose hold repair
 varies most between builds (the plan, section 13.3). The ECO stage found
 9 (release-8) and 8 (release-g7) endpoints under its 10 ps hold margin at
 FF and inserted 9 and 6 hold buffers before its full reroute.
+
+The ECO stage of release-8 ended with 0 router violations and left at SS
+``cclk`` +34.4 ps, ``hclk`` +15.1 ps and the path delay group +42.5 ps,
+and at FF hold +9.9 ps (``cclk``) and +10.4 ps (``hclk``), at 53.9% of
+the core. Its finishing stage passed the router check. The finishing stage
+of release-g7, begun while release-8's ran, peaked at 37.4 GB and was
+killed by the out-of-memory killer (``make: *** [...6_final.odb] Error
+137``); its ``make signoff`` was started again in the same clone, which
+synthesized the RTL once more (its stamp had changed with the comment) to
+the same netlist, so that every stage up to the ECO stood, and reran the
+finishing stage alone.
+
+release-8's ``--record`` run gave::
+
+    SIGNOFF PASS pangani_wpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS insertion_delay: latest sink cclk 305.8, hclk 291.6 ps at SS; cclk 246.4, hclk 224.5 ps at TT; cclk 215.1, hclk 187.6 ps at FF (limit 350.0 ps)
+    PASS feedthrough: SS: north 123.8, south 176.1, clock 113.1, match 18.1 ps; FF: north 74.3, south 105.8, clock 70.2, match 12.7 ps (limits 200.0 and 20.0 ps)
+    PASS slvt_share: 8.8% SLVT (4540 of 51579 standard cells), limit 25%
+    PASS utilization: 53.88% (target 54%, 53.5% to under 54.5%), core 205.20 x 101.52 um, aspect 2.02 (1.8 to 2.2)
+    PASS pins: 0 faults in 336 ports, 90 north twins, lane codes within 0.000 um of their inputs (limit 1.0)
+    PASS pair_abutment: 90 of 90 north pins meet their twins, worst AHB setup 645.1 ps at SS, hold 88.4 ps at SS, setup 975.4 ps at FF, hold 35.3 ps at FF
+    PASS liberty_agreement: worst offset 9.2 ps at SS, 5.7 ps at TT, 4.7 ps at FF (limit 10.0 ps)
+    PASS scan_flush: 8 chains, 4386 flops, 1260 bits shifted through each
+    XCHECK PASS: every output is known after reset
+
+The table below sets its figures beside release-7's, the 1.0 GHz block of
+release 1.1.
+
+=============================  ===============  ===============
+Figure                         release-7        release-8
+=============================  ===============  ===============
+setup, sign-off (SS)           +10.5 ps         +15.1 ps
+hold, sign-off (FF)            +15.0 ps         +9.9 ps
+hold margin of the ECO stage   20 ps            10 ps
+utilization                    53.85%           53.88%
+feedthrough match (SS / FF)    12.8 / 8.2 ps    18.1 / 12.7 ps
+Liberty agreement (SS)         8.1 ps           9.2 ps
+power (TT, workload)           81.09 mW         81.49 mW
+IR drop (VDD / VSS)            1.73 / 1.82%     1.70 / 1.78%
+wire length                    353,286 um       363,368 um
+=============================  ===============  ===============
+
+The feedthrough match and the Liberty agreement are closer to their limits
+than in release-7 (20 ps and 10 ps): the match on ``s_hwdata[17]`` at
+18.1 ps was not caught by the ECO stage's balance, whose timing at SS put
+it under its 15 ps trigger, and the cause of the Liberty offset was not
+examined.

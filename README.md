@@ -44,31 +44,31 @@ timing and power rest on the kit's typical-only fake views and are
 estimates. Release 1.0.1's figures (release-3, commit d31e9d7) are in the
 history of this file and in [runs/release_2.rst](runs/release_2.rst).
 
-| Target | Specification | 1.0 GHz block: release-7 | 1.1 GHz grade: release-g6 |
+| Target | Specification | 1.0 GHz block: release-8 | 1.1 GHz grade: release-g6 |
 |---|---|---|---|
 | throughput | 4.0 Gb/s (grade 4.4) | 4.000 Gb/s (bench) | 4.400 Gb/s (bench) |
 | latency, write data to code | constant, at most 7 cycles | 6 cycles, constant | 6 cycles, constant |
-| cells | about 50,000 (T 12 to 20) | 48,372 synthesized at T = 20, 51,835 placed and routed | 48,372 synthesized, 50,663 placed and routed |
-| compute clock, setup at SS | 1.0 GHz (grade 1.1 GHz), 30 ps uncertainty | +41.9 ps (stage report) | +13.0 ps (stage report) |
-| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +10.5 ps | +16.9 ps |
-| setup, functional and shift modes, SS to FF | met | +10.5 ps worst (sign-off) | +13.0 ps worst (sign-off) |
-| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +15.0 ps worst (sign-off, FF) | +9.4 ps worst (sign-off, FF) |
-| clock insertion delay | at most 350 ps | 304.6 ps cclk (SRAM pin), 300.7 ps hclk, latest sink at SS (own script) | 283.0 ps cclk, 277.5 ps hclk at SS (own script) |
-| feedthrough | at most 200 ps each way | 180.5 ps worst (southward) at SS (own script) | 174.4 ps worst (southward) at SS (own script) |
-| clock-to-request match | within 20 ps at SS and FF | 12.8 ps at SS, 8.2 ps at FF (own script) | 15.5 ps at SS, 11.9 ps at FF (own script) |
-| SLVT share | at most 25% | 8.6% (own script) | 8.9% (own script) |
-| utilization | 54% | 53.85% (cells, taps and macros over the core; own script) | 53.78% (own script) |
+| cells | about 50,000 (T 12 to 20) | 48,643 synthesized at T = 20, 51,579 placed and routed | 48,372 synthesized, 50,663 placed and routed |
+| compute clock, setup at SS | 1.0 GHz (grade 1.1 GHz), 30 ps uncertainty | +34.4 ps (stage report) | +13.0 ps (stage report) |
+| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +15.1 ps | +16.9 ps |
+| setup, functional and shift modes, SS to FF | met | +15.1 ps worst (sign-off) | +13.0 ps worst (sign-off) |
+| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +9.9 ps worst (sign-off, FF) | +9.4 ps worst (sign-off, FF) |
+| clock insertion delay | at most 350 ps | 305.8 ps cclk, 291.6 ps hclk, latest sink at SS (own script) | 283.0 ps cclk, 277.5 ps hclk at SS (own script) |
+| feedthrough | at most 200 ps each way | 176.1 ps worst (southward) at SS (own script) | 174.4 ps worst (southward) at SS (own script) |
+| clock-to-request match | within 20 ps at SS and FF | 18.1 ps at SS, 12.7 ps at FF (own script) | 15.5 ps at SS, 11.9 ps at FF (own script) |
+| SLVT share | at most 25% | 8.8% (own script) | 8.9% (own script) |
+| utilization | 54% | 53.88% (cells, taps and macros over the core; own script) | 53.78% (own script) |
 | die area (goal at RTL freeze) | at most 22,200 um2 | 22,175.6 um2 | 22,175.6 um2 |
 | outline | about 2:1, long side east-west | die 209.52 x 105.84 um, core 205.2 x 101.52 um (2.02) | the same die and core |
-| static IR drop | at most 2% per rail | 1.82% (VSS), 1.73% (VDD); estimate: SRAM power from the specification's figures | 1.98% (VDD), 1.96% (VSS); estimate: SRAM power 4.4 and 3.3 mW a macro added |
-| power, sustained workload at TT | - | 81.1 mW, of which 61.3 mW SRAM estimates | 88.7 mW, of which 67.3 mW SRAM estimates |
+| static IR drop | at most 2% per rail | 1.78% (VSS), 1.70% (VDD); estimate: SRAM power from the specification's figures | 1.98% (VDD), 1.96% (VSS); estimate: SRAM power 4.4 and 3.3 mW a macro added |
+| power, sustained workload at TT | - | 81.5 mW, of which 61.3 mW SRAM estimates | 88.7 mW, of which 67.3 mW SRAM estimates |
 | routing | signals M1-M7, power M8-M9 | 0 router and 0 judged DRC violations, signals on M2-M7 | 0 router and 0 judged DRC violations |
 | pins | sides, layers, north twins aligned | 0 faults in 336 ports, 90 twins (own script) | 0 faults in 336 ports, 90 twins; pin order equals release 1.0.1's |
-| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +698.6 ps, hold +44.5 ps worst (own script) | 90 of 90 pins meet; setup +657.0 ps, hold +41.6 ps worst |
-| scan | chains by clock, at most 1,000 flops | 8 chains, 4,384 flops flushed (own script) | 8 chains, 4,384 flops flushed |
-| Liberty agreement | within 10 ps at SS, TT and FF | 8.1 ps at SS, 6.2 ps at TT, 5.4 ps at FF, worst offset (own script) | 8.5 ps at SS, 6.2 ps at TT, 5.4 ps at FF |
+| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +645.1 ps, hold +35.3 ps worst (own script) | 90 of 90 pins meet; setup +657.0 ps, hold +41.6 ps worst |
+| scan | chains by clock, at most 1,000 flops | 8 chains, 4,386 flops flushed (own script) | 8 chains, 4,384 flops flushed |
+| Liberty agreement | within 10 ps at SS, TT and FF | 9.2 ps at SS, 5.7 ps at TT, 4.7 ps at FF, worst offset (own script) | 8.5 ps at SS, 6.2 ps at TT, 5.4 ps at FF |
 | reset | no control output unknown after reset | none unknown (own script) | none unknown |
-| coverage | at least 90% of lines and branches | 96.6% of lines, 95.6% of branches | 96.9% of lines, 95.9% of branches |
+| coverage | at least 90% of lines and branches | 97.0% of lines, 96.0% of branches | 96.9% of lines, 95.9% of branches |
 
 The figures of the first outline (die 211.68 x 108.00 um, 52.3%), which
 missed the die area goal, are in [runs/signoff.rst](runs/signoff.rst):
