@@ -16,16 +16,16 @@ pangani_wpc,timed_endpoints,24448
 pangani_wpc,wire_length_um,363368
 pangani_wpc_1100,bench_latency_cycles,6
 pangani_wpc_1100,bench_throughput_gbps,4.4
-pangani_wpc_1100,cell_area_um2,7173.71
+pangani_wpc_1100,cell_area_um2,7303.49
 pangani_wpc_1100,core_area_um2,20831.9
 pangani_wpc_1100,die_area_um2,22175.6
-pangani_wpc_1100,excepted_endpoints,11548
+pangani_wpc_1100,excepted_endpoints,11310
 pangani_wpc_1100,exceptions,15
-pangani_wpc_1100,hold_slack_ns,0.009361
-pangani_wpc_1100,max_delays_ns,28.6514
+pangani_wpc_1100,hold_slack_ns,0.007159
+pangani_wpc_1100,max_delays_ns,28.6577
 pangani_wpc_1100,period_ns,0.909
-pangani_wpc_1100,power_mw,88.7386
-pangani_wpc_1100,setup_slack_ns,0.012993
-pangani_wpc_1100,synth_cells,48372
-pangani_wpc_1100,timed_endpoints,24432
-pangani_wpc_1100,wire_length_um,352247
+pangani_wpc_1100,power_mw,89.313
+pangani_wpc_1100,setup_slack_ns,0.003079
+pangani_wpc_1100,synth_cells,48643
+pangani_wpc_1100,timed_endpoints,24448
+pangani_wpc_1100,wire_length_um,361420

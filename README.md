@@ -44,31 +44,31 @@ timing and power rest on the kit's typical-only fake views and are
 estimates. Release 1.0.1's figures (release-3, commit d31e9d7) are in the
 history of this file and in [runs/release_2.rst](runs/release_2.rst).
 
-| Target | Specification | 1.0 GHz block: release-8 | 1.1 GHz grade: release-g6 |
+| Target | Specification | 1.0 GHz block: release-8 | 1.1 GHz grade: release-g7 |
 |---|---|---|---|
 | throughput | 4.0 Gb/s (grade 4.4) | 4.000 Gb/s (bench) | 4.400 Gb/s (bench) |
 | latency, write data to code | constant, at most 7 cycles | 6 cycles, constant | 6 cycles, constant |
-| cells | about 50,000 (T 12 to 20) | 48,643 synthesized at T = 20, 51,579 placed and routed | 48,372 synthesized, 50,663 placed and routed |
-| compute clock, setup at SS | 1.0 GHz (grade 1.1 GHz), 30 ps uncertainty | +34.4 ps (stage report) | +13.0 ps (stage report) |
-| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +15.1 ps | +16.9 ps |
-| setup, functional and shift modes, SS to FF | met | +15.1 ps worst (sign-off) | +13.0 ps worst (sign-off) |
-| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +9.9 ps worst (sign-off, FF) | +9.4 ps worst (sign-off, FF) |
-| clock insertion delay | at most 350 ps | 305.8 ps cclk, 291.6 ps hclk, latest sink at SS (own script) | 283.0 ps cclk, 277.5 ps hclk at SS (own script) |
-| feedthrough | at most 200 ps each way | 176.1 ps worst (southward) at SS (own script) | 174.4 ps worst (southward) at SS (own script) |
-| clock-to-request match | within 20 ps at SS and FF | 18.1 ps at SS, 12.7 ps at FF (own script) | 15.5 ps at SS, 11.9 ps at FF (own script) |
+| cells | about 50,000 (T 12 to 20) | 48,643 synthesized at T = 20, 51,579 placed and routed | 48,643 synthesized, 52,125 placed and routed |
+| compute clock, setup at SS | 1.0 GHz (grade 1.1 GHz), 30 ps uncertainty | +34.4 ps (stage report) | +4.2 ps (stage report) |
+| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +15.1 ps | +15.1 ps |
+| setup, functional and shift modes, SS to FF | met | +15.1 ps worst (sign-off) | +3.1 ps worst (sign-off) |
+| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +9.9 ps worst (sign-off, FF) | +7.2 ps worst (sign-off, FF) |
+| clock insertion delay | at most 350 ps | 305.8 ps cclk, 291.6 ps hclk, latest sink at SS (own script) | 288.2 ps cclk, 277.1 ps hclk at SS (own script) |
+| feedthrough | at most 200 ps each way | 176.1 ps worst (southward) at SS (own script) | 176.0 ps worst (southward) at SS (own script) |
+| clock-to-request match | within 20 ps at SS and FF | 18.1 ps at SS, 12.7 ps at FF (own script) | 15.1 ps at SS, 10.4 ps at FF (own script) |
 | SLVT share | at most 25% | 8.8% (own script) | 8.9% (own script) |
-| utilization | 54% | 53.88% (cells, taps and macros over the core; own script) | 53.78% (own script) |
+| utilization | 54% | 53.88% (cells, taps and macros over the core; own script) | 54.40% (own script) |
 | die area (goal at RTL freeze) | at most 22,200 um2 | 22,175.6 um2 | 22,175.6 um2 |
 | outline | about 2:1, long side east-west | die 209.52 x 105.84 um, core 205.2 x 101.52 um (2.02) | the same die and core |
-| static IR drop | at most 2% per rail | 1.78% (VSS), 1.70% (VDD); estimate: SRAM power from the specification's figures | 1.98% (VDD), 1.96% (VSS); estimate: SRAM power 4.4 and 3.3 mW a macro added |
-| power, sustained workload at TT | - | 81.5 mW, of which 61.3 mW SRAM estimates | 88.7 mW, of which 67.3 mW SRAM estimates |
+| static IR drop | at most 2% per rail | 1.78% (VSS), 1.70% (VDD); estimate: SRAM power from the specification's figures | 1.95% (VSS), 1.87% (VDD); estimate: SRAM power 4.4 and 3.3 mW a macro added |
+| power, sustained workload at TT | - | 81.5 mW, of which 61.3 mW SRAM estimates | 89.3 mW, of which 67.3 mW SRAM estimates |
 | routing | signals M1-M7, power M8-M9 | 0 router and 0 judged DRC violations, signals on M2-M7 | 0 router and 0 judged DRC violations |
 | pins | sides, layers, north twins aligned | 0 faults in 336 ports, 90 twins (own script) | 0 faults in 336 ports, 90 twins; pin order equals release 1.0.1's |
-| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +645.1 ps, hold +35.3 ps worst (own script) | 90 of 90 pins meet; setup +657.0 ps, hold +41.6 ps worst |
-| scan | chains by clock, at most 1,000 flops | 8 chains, 4,386 flops flushed (own script) | 8 chains, 4,384 flops flushed |
-| Liberty agreement | within 10 ps at SS, TT and FF | 9.2 ps at SS, 5.7 ps at TT, 4.7 ps at FF, worst offset (own script) | 8.5 ps at SS, 6.2 ps at TT, 5.4 ps at FF |
+| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +645.1 ps, hold +35.3 ps worst (own script) | 90 of 90 pins meet; setup +733.9 ps, hold +40.2 ps worst |
+| scan | chains by clock, at most 1,000 flops | 8 chains, 4,386 flops flushed (own script) | 8 chains, 4,386 flops flushed |
+| Liberty agreement | within 10 ps at SS, TT and FF | 9.2 ps at SS, 5.7 ps at TT, 4.7 ps at FF, worst offset (own script) | 9.0 ps at SS, 5.8 ps at TT, 4.4 ps at FF |
 | reset | no control output unknown after reset | none unknown (own script) | none unknown |
-| coverage | at least 90% of lines and branches | 97.0% of lines, 96.0% of branches | 96.9% of lines, 95.9% of branches |
+| coverage | at least 90% of lines and branches | 97.0% of lines, 96.0% of branches | 97.0% of lines, 96.0% of branches |
 
 The figures of the first outline (die 211.68 x 108.00 um, 52.3%), which
 missed the die area goal, are in [runs/signoff.rst](runs/signoff.rst):
@@ -102,20 +102,32 @@ moves (the interface specification, section 9.3). The integration notes,
 section 5, list the faults of each earlier release. The record is
 [runs/reset_repair.rst](runs/reset_repair.rst).
 
-Both blocks are being rebuilt from this RTL in fresh clones with empty
-build folders (runs release-8 and release-g7, `make signoff THREADS=8
-SIGNOFF_ARGS=--record`, with `GRADE=1100` for the grade), and are not yet
-signed off at this commit. Their ECO stage reports, at SS and FF, give:
+Both blocks are built from this RTL in fresh clones with empty build
+folders and judged by the sign-off command:
 
-| Run | cclk setup | hclk setup | path delay | hold at FF, cclk / hclk | utilization |
-|---|---|---|---|---|---|
-| release-8, 1.0 GHz | +34.4 ps | +15.1 ps | +42.5 ps | +9.9 / +10.4 ps | 53.9% |
-| release-g7, 909 ps | +4.2 ps | +15.1 ps | +49.9 ps | +7.2 / +10.4 ps | 54.4% |
+- the 1.0 GHz block, run release-8: `make signoff THREADS=8
+  SIGNOFF_ARGS=--record` gave `SIGNOFF PASS pangani_wpc: 28 passed`, with
+  every own script and the four-state reset check passing, and the sign-off
+  command under the release bars (`signoff run signoff/pangani_wpc.toml
+  --release`, on the same build at commit 615e31e) gave `SIGNOFF PASS
+  pangani_wpc: 29 passed`;
+- the 1.1 GHz grade, run release-g7: `make signoff GRADE=1100 THREADS=8
+  SIGNOFF_ARGS=--record` gave `SIGNOFF PASS pangani_wpc_1100: 28 passed`,
+  with every own script, the reset check and the pin order comparison
+  passing; its run under the release bars is going.
 
-The ECO stage now repairs hold to 10 ps in both blocks (release-7
-repaired the 1.0 GHz block to 20 ps to bring release-6's 53.33% into the
-utilization band). Releases 1.1 and earlier stay as recorded below, with
-the faults above.
+Both runs began at ce35ea3. Their clones were moved during the runs to
+8257001, which changes the ECO stage (hold repaired to 10 ps in both
+blocks) and no earlier stage, and then to 50b3a1a, whose further changes
+are the testbench, documents, the sign-off configuration's reasons and one
+RTL comment, with which synthesis gives the same netlist byte for byte. The
+release runs were the sign-off command alone on the builds of the record
+runs, whose own scripts had passed, because `make signoff` would first
+synthesize the RTL again for the changed comment. The ECO stage now
+repairs hold to 10 ps in both blocks (release-7 repaired the 1.0 GHz block
+to 20 ps to bring release-6's 53.33% into the utilization band). The
+record is [runs/reset_repair.rst](runs/reset_repair.rst), and
+runs/signoff.csv holds both blocks' figures from the `--record` runs.
 
 Open, or thinner than the targets:
 
@@ -128,9 +140,11 @@ Open, or thinner than the targets:
   sign-off command's 12.0 and 12.4 mV
   ([runs/release_2.rst](runs/release_2.rst)). Release 1.0's views should
   not be used for IR.
-- Fabric clock setup +10.5 ps at SS in release-7 (release 1.0.1:
-  +10.4 ps), on the response feedthrough, and the Liberty agreement at
-  8.1 of its 10 ps (release-g6: 8.5 ps).
+- The grade's setup is +3.1 ps at SS in the sign-off command (release-g7,
+  +4.2 ps of `cclk` in the stage report), and its utilization 54.40%, at
+  the top of the band; the 1.0 GHz block's clock-to-request match is
+  18.1 of its 20 ps and its Liberty agreement 9.2 of its 10 ps
+  (release-8). The cause of the Liberty offset was not examined.
 - The feedthrough match is held by sizing after the route: the chains are
   built alike, but the detailed route can lengthen one wire of a chain,
   and the ECO stage makes up for it with a stronger middle stage. A chain
