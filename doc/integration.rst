@@ -596,10 +596,10 @@ up to 1.0 GHz                  release 1.0.1 (``build/pangani_wpc/``)
 above 1.0 GHz, up to 1.1 GHz   release 1.1, the grade (``build/pangani_wpc_1100/``)
 =============================  ==========================================
 
-The grade is signed off in release 1.1: its run release-g6 gave ``SIGNOFF
-PASS pangani_wpc_1100: 29 passed`` under the release bars, with every
-project script passing (the README, section "Releases"). Its figures below
-are that run's. Its functional constraints differ from the 1.0 GHz
+The grade's figures below are those of its run release-g7, built from the
+current RTL, whose ``--record`` run gave ``SIGNOFF PASS pangani_wpc_1100:
+28 passed`` with every project script passing (the README, sections
+"Status" and "Releases"). Its functional constraints differ from the 1.0 GHz
 block's in one bound, that of ``scan_en`` into ``hclk``, which counts from
 the launching edge.
 
@@ -609,23 +609,22 @@ the routed parasitics, by the project's own check ``insertion_delay``:
 ======  ==============================  ==========  ==========
 Corner  Clock and sinks                 Earliest    Latest
 ======  ==============================  ==========  ==========
-SS      ``cclk``, 3,162 registers       235.0 ps    283.0 ps
-SS      ``cclk``, 12 SRAM pins          247.2 ps    279.0 ps
-SS      ``s_hclk``, 1,240 registers     228.5 ps    277.5 ps
-TT      ``cclk``, 3,162 registers       180.8 ps    216.5 ps
-TT      ``cclk``, 12 SRAM pins          190.0 ps    218.3 ps
-TT      ``s_hclk``, 1,240 registers     172.8 ps    213.2 ps
-FF      ``cclk``, 3,162 registers       150.4 ps    180.3 ps
-FF      ``cclk``, 12 SRAM pins          158.3 ps    184.8 ps
-FF      ``s_hclk``, 1,240 registers     142.3 ps    178.1 ps
+SS      ``cclk``, 3,167 registers       216.2 ps    284.7 ps
+SS      ``cclk``, 12 SRAM pins          249.8 ps    288.2 ps
+SS      ``s_hclk``, 1,239 registers     221.6 ps    277.1 ps
+TT      ``cclk``, 3,167 registers       166.8 ps    229.2 ps
+TT      ``cclk``, 12 SRAM pins          194.9 ps    228.7 ps
+TT      ``s_hclk``, 1,239 registers     165.8 ps    211.2 ps
+FF      ``cclk``, 3,167 registers       139.0 ps    199.2 ps
+FF      ``cclk``, 12 SRAM pins          165.0 ps    196.1 ps
+FF      ``s_hclk``, 1,239 registers     135.6 ps    175.3 ps
 ======  ==============================  ==========  ==========
 
-The latest ``cclk`` register is a weight register,
-``u_core.u_weights.weight_group[1].tap[9].value[11]`` at SS and TT; the
-port skew of ``cclk`` that the sign-off command measured is 32.1 ps. The
-feedthrough delays at SS are 107.3 ps (clock), 122.8 ps (worst request)
-and 174.4 ps (worst response), with a match of 15.5 ps; at FF 65.5, 77.4
-and 101.4 ps, match 11.9 ps (``feedthrough``).
+The latest ``cclk`` register is ``u_input.s2_commit`` at every corner; the
+port skew of ``cclk`` that the sign-off command measured is 40.6 ps. The
+feedthrough delays at SS are 110.4 ps (clock), 124.7 ps (worst request)
+and 176.0 ps (worst response), with a match of 15.1 ps; at FF 68.0, 75.5
+and 99.7 ps, match 10.4 ps (``feedthrough``).
 
 Power and IR drop at 1.1 GHz, by the sign-off command on the sustained
 workload at 909 ps (``test=workload``, 14.1 us) at the typical corner,
@@ -635,20 +634,20 @@ macro and 3.3 mW for each table macro, added to the model power):
 ==========================  ==========  ===================================
 Figure                      Value       Basis
 ==========================  ==========  ===================================
-Total power                 88.7 mW     cells and SRAMs
-Standard cells              21.4 mW     clock tree, registers and logic
+Total power                 89.3 mW     cells and SRAMs
+Standard cells              22.0 mW     clock tree, registers and logic
 SRAMs                       67.3 mW     estimate: models and added figures
 Leakage                     1.1 mW      typical corner, in the above
-VDD drop, worst             13.9 mV     1.98% of 0.7 V, a ``cclk`` tree buffer
-VSS rise, worst             13.7 mV     1.96% of 0.7 V, lane 2 table macro
+VDD drop, worst             13.1 mV     1.87% of 0.7 V, lane 1 table macro
+VSS rise, worst             13.7 mV     1.95% of 0.7 V, lane 2 table macro
 ==========================  ==========  ===================================
 
-The block therefore takes up to 1.98 of the 2% per rail at 1.1 GHz, and
-leaves the SoC grid about 0.02% (0.1 mV) if the chain is held to 2% end
+The block therefore takes up to 1.95 of the 2% per rail at 1.1 GHz, and
+leaves the SoC grid about 0.05% (0.3 mV) if the chain is held to 2% end
 to end. The grade's IR report view (``pangani_wpc_ir.rpt``, section
-10.3) of the same build reads 13.81 mV (1.97%) on VDD and 13.44 mV
-(1.92%) on VSS, with 94.7 mW in all: its standard cells draw 27.3 mW
-against the sign-off command's 21.4 mW, from the zero-delay gate-level
+10.3) of the same build reads 12.93 mV (1.85%) on VDD and 13.37 mV
+(1.91%) on VSS, with 95.5 mW in all: its standard cells draw 28.1 mW
+against the sign-off command's 22.0 mW, from the zero-delay gate-level
 activity of 2,048 cycles, as in release 1.0.1.
 
 The Liberty views of the grade index their output tables over the same

@@ -89,8 +89,8 @@ release-g6  sign-off, ECO     20     +13.0      +16.9     0          +9.4       
             of 76548e4, 909
 release-8   sign-off,         20     +34.4      +15.1     0          +9.9       0         0      7,195       reset_repair.rst
             record, ce35ea3
-release-g7  detailed route,   20     +8.6       +19.1     0          +5.5       0         0      7,303       reset_repair.rst
-            ce35ea3, 909 ps
+release-g7  sign-off,         20     +4.2       +15.1     0          +7.2       0         0      7,303       reset_repair.rst
+            record, 909 ps
 ==========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
 
 The rows from grt-e1 on marked 909 ps are of the 1.1 GHz grade, with
@@ -115,8 +115,7 @@ ECO stage of 76548e4; their rows give the final stage report, and both
 passed the sign-off command under the release bars
 (runs/grade_1100.rst). release-8 and release-g7 are both blocks from the
 repaired reset RTL of ce35ea3, in fresh clones with empty build folders;
-release-8's row gives its final stage report and the sign-off command's
-hold; release-g7's its detailed route stage report.
+their rows give the final stage report and the sign-off command's hold.
 
 The TNS of grt-1 is that of the path delay group, all of it on the request
 feedthroughs, whose bound missed the clock latency. place-1 used the plan's

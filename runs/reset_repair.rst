@@ -257,3 +257,75 @@ than in release-7 (20 ps and 10 ps): the match on ``s_hwdata[17]`` at
 18.1 ps was not caught by the ECO stage's balance, whose timing at SS put
 it under its 15 ps trigger, and the cause of the Liberty offset was not
 examined.
+
+release-g7's ECO stage ended with 0 router violations and left at SS
+``cclk`` +4.2 ps, ``hclk`` +15.1 ps and the path delay group +49.9 ps, and
+at FF hold +7.2 ps (``cclk``) and +10.4 ps (``hclk``), at 54.4% of the
+core. Its ``--record`` run gave::
+
+    SIGNOFF PASS pangani_wpc_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS insertion_delay: latest sink cclk 288.2, hclk 277.1 ps at SS; cclk 229.2, hclk 211.2 ps at TT; cclk 199.2, hclk 175.3 ps at FF (limit 350.0 ps)
+    PASS feedthrough: SS: north 124.7, south 176.0, clock 110.4, match 15.1 ps; FF: north 75.5, south 99.7, clock 68.0, match 10.4 ps (limits 200.0 and 20.0 ps)
+    PASS slvt_share: 8.9% SLVT (4650 of 52125 standard cells), limit 25%
+    PASS utilization: 54.40% (target 54%, 53.5% to under 54.5%), core 205.20 x 101.52 um, aspect 2.02 (1.8 to 2.2)
+    PASS pins: 0 faults in 336 ports, 90 north twins, lane codes within 0.000 um of their inputs (limit 1.0)
+    PASS pair_abutment: 90 of 90 north pins meet their twins, worst AHB setup 733.9 ps at SS, hold 89.3 ps at SS, setup 1015.6 ps at FF, hold 40.2 ps at FF
+    PASS liberty_agreement: worst offset 9.0 ps at SS, 5.8 ps at TT, 4.4 ps at FF (limit 10.0 ps)
+    PASS scan_flush: 8 chains, 4386 flops, 1260 bits shifted through each
+    XCHECK PASS: every output is known after reset
+    PASS same_pins: build/pangani_wpc_1100/views/pangani_wpc_pins.rpt equals runs/release_3_pins.rpt (336 ports, 209.520 x 105.840 um)
+
+The table below sets its figures beside release-g6, the grade of release
+1.1.
+
+=============================  ===============  ===============
+Figure                         release-g6       release-g7
+=============================  ===============  ===============
+setup, sign-off (SS)           +13.0 ps         +3.1 ps
+hold, sign-off (FF)            +9.4 ps          +7.2 ps
+port skew of ``cclk`` (SS)     32.1 ps          40.6 ps
+utilization                    53.78%           54.40%
+feedthrough match (SS / FF)    15.5 / 11.9 ps   15.1 / 10.4 ps
+Liberty agreement (SS)         8.5 ps           9.0 ps
+power (TT, workload)           88.74 mW         89.31 mW
+IR drop (VDD / VSS)            1.98 / 1.96%     1.87 / 1.95%
+=============================  ===============  ===============
+
+The grade's setup (+3.1 ps), port skew (40.6 of 45.45 ps) and utilization
+(54.40%, under 54.5%) are thinner than release-g6's. Its clock tree stage
+left the netlist at 54.3% of the core (release-g5: 53.8% at global route),
+and setup repair at global route grew it to 54.4%; no run was made to
+trade that area against slack.
+
+Under the release bars, ``signoff run signoff/pangani_wpc.toml --release``
+on release-8's build, at 615e31e, gave ``SIGNOFF PASS pangani_wpc: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+
+7. Not checked, and weaknesses
+==============================
+
+- The fourth fault is not shown by the bench, because a zero-delay
+  simulation cannot place a reset in a setup window. Its repair rests on
+  the list of section 4, read from the RTL, and on the timing of the level
+  flops, which the sign-off command's slack check covers as ordinary
+  register paths.
+- After a ``crst_n`` pulse shorter than an ``s_hclk`` period, the fabric
+  end's ``link_settle`` can still hold its value from before the reset when
+  the hold line's set is released, because it is cleared by the clocked
+  reset level, which comes two ``hclk`` edges later. The hold then drops at
+  a sample of a disarmed compute end taken after the reset began, which is
+  what the link needs, and ``STATUS.ready`` waits for the reset level in any
+  case; a scratch simulation at 100 MHz showed no failure, and no check in
+  the bench looks at it.
+- The reference model treats a ``SWITCH`` to the bank already active, with
+  an LMS update in flight, as a stimulus error, while the RTL and the
+  interface specification drop nothing there, so the bench does not drive
+  that case.
+- The idle rule of the integration notes, section 5 (64 ``cclk`` cycles
+  without a valid word before ``cclk`` may stop), was not checked against
+  the publication crossing at a slow ``s_hclk``, where the crossing takes up
+  to 6 ``hclk`` plus 5 ``cclk`` cycles.
+- The fabric end of the loss handshake repeats the structure of the
+  publication's fabric end (the first sample low, then take and
+  acknowledge), written out twice in ``wpc_ahb.sv`` rather than as one
+  module.

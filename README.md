@@ -16,9 +16,11 @@ from the same scripts with `GRADE=1100` (section "The 1.1 GHz grade").
 
 ![Cells by unit](runs/pangani_wpc_units.png)
 
-The pictures are of the release run release-3 (commit d31e9d7), drawn by
-`make pictures`: the routed block with its signal wires by layer and the
-clock nets on top, and every cell in the colour of its unit.
+The pictures are of release-8, the 1.0 GHz block built from the current
+RTL, drawn by the commands of `make pictures` (flow/pictures.tcl and
+flow/pictures.py) on its final database: the routed block with its signal
+wires by layer and the clock nets on top, and every cell in the colour of
+its unit.
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes
@@ -238,33 +240,31 @@ margin. The grade differs from the 1.0 GHz block in these settings:
   utilization limit on setup repair, lane regions and an incremental ECO
   were each tried and not kept, with the reason in the record.
 
-State at this commit: the grade's run release-g6 (the build of release-g5,
-continued from its routed database at 76548e4, Status) meets the clock:
-at 909 ps and SS the ECO stage report gives `cclk` setup +13.0 ps, `hclk`
-+16.9 ps and the path delay group +49.0 ps, and hold +11.1 ps (`cclk`) and
-+9.4 ps (`hclk`) at FF, at 53.78% utilization and 8.9% SLVT. The sign-off
-command gave setup +13.0 ps and hold +9.4 ps; its run under the release
-bars gave `SIGNOFF PASS pangani_wpc_1100: 29 passed`. Its release run before, release-g4 (commit 4c01310),
-failed two items, each repaired since:
+State at this commit: the grade's run release-g7, built from the repaired
+reset RTL (Status), meets the clock: at 909 ps and SS the final stage
+report gives `cclk` setup +4.2 ps, `hclk` +15.1 ps and the path delay
+group +49.9 ps, and hold +7.2 ps (`cclk`) and +10.4 ps (`hclk`) at FF, at
+54.40% utilization and 8.9% SLVT. The sign-off command gave setup +3.1 ps
+and hold +7.2 ps, and a port skew of `cclk` of 40.6 ps against the
+45.45 ps that it allows at 909 ps. Its release runs before had these
+outcomes:
 
-- port skew of `cclk` at SS, 45.8 ps against the 45.45 ps that the
-  sign-off command allows at 909 ps: five leaves of one branch buffer
-  were 29 to 46 ps late. The clock tree stage now moves such leaves
+- release-g4 (commit 4c01310) failed on the port skew of `cclk` at SS,
+  45.8 ps, because five leaves of one branch buffer were 29 to 46 ps late,
+  and on the gate-level `fabric_reset` runs, the fabric-reset fault of the
+  RTL before the hold line. The clock tree stage now moves such leaves
   (`flow/clock_leaves.tcl`; run leaves-3: 47.0 to 33.7 ps on release-g4's
-  tree); in release-g5 the tree builder left none late, and the port skew
-  of release-g6 is 32.1 ps.
-- the gate-level `fabric_reset` runs: the fabric-reset fault of the RTL
-  (Status), which the grade's faster `cclk` shows with the bench's
-  400 MHz `s_hclk`. The hold line of the command link fixes it in the RTL
-  of both blocks; release-g5 and release-g6 pass all 24 gate-level runs.
+  tree), and the hold line fixes the fault in the RTL of both blocks.
+- release-g6 (release 1.1) passed under the release bars, on the RTL with
+  the faults of the Status section.
 
 The grade's views were built (section 11 of the integration notes gives
 its insertion delays, power, IR drop and Liberty load ranges), and its
 pin order report was compared with release 1.0.1's. The run's layout
 picture is runs/pangani_wpc_1100_layout.png, and its IR drop maps are
 runs/pangani_wpc_1100_ir_VDD.png and runs/pangani_wpc_1100_ir_VSS.png.
-Figures in this section are the release run's; runs/grade_1100.rst holds the stage
-figures and the trials.
+runs/grade_1100.rst holds the stage figures and the trials up to
+release-g6, and runs/reset_repair.rst those of release-g7.
 
 ## RTL freeze
 
