@@ -592,14 +592,15 @@ constraints time ``cclk`` at 909 ps.
 =============================  ==========================================
 Zone clock (``cclk``)          Views
 =============================  ==========================================
-up to 1.0 GHz                  release 1.0.1 (``build/pangani_wpc/``)
-above 1.0 GHz, up to 1.1 GHz   release 1.1, the grade (``build/pangani_wpc_1100/``)
+up to 1.0 GHz                  release 1.2 (``build/pangani_wpc/``)
+above 1.0 GHz, up to 1.1 GHz   release 1.2, the grade (``build/pangani_wpc_1100/``)
 =============================  ==========================================
 
 The grade's figures below are those of its run release-g7, built from the
 current RTL, whose ``--record`` run gave ``SIGNOFF PASS pangani_wpc_1100:
-28 passed`` with every project script passing (the README, sections
-"Status" and "Releases"). Its functional constraints differ from the 1.0 GHz
+28 passed`` with every project script passing, and whose run under the
+release bars gave ``SIGNOFF PASS pangani_wpc_1100: 29 passed`` (the
+README, sections "Status" and "Releases"). Its functional constraints differ from the 1.0 GHz
 block's in one bound, that of ``scan_en`` into ``hclk``, which counts from
 the launching edge.
 

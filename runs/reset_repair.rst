@@ -299,7 +299,13 @@ trade that area against slack.
 
 Under the release bars, ``signoff run signoff/pangani_wpc.toml --release``
 on release-8's build, at 615e31e, gave ``SIGNOFF PASS pangani_wpc: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and
+``signoff run signoff/pangani_wpc_1100.toml --release`` on release-g7's
+build, at 47fa14b, gave ``SIGNOFF PASS pangani_wpc_1100: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``. Both were the
+sign-off command alone on the builds of the record runs, because ``make
+signoff`` would first have synthesized the RTL again for its changed
+comment.
 
 7. Not checked, and weaknesses
 ==============================

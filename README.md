@@ -32,19 +32,17 @@ in [runs/](runs/README.rst).
 
 The table below gives each target of the specification against the
 measured figure, with the run that measured it. Both columns are release
-1.1 (section "Releases"), built from the RTL before the reset repair of
-the Status section: `release-7`, the 1.0 GHz block, and
-`release-g6`, the 1.1 GHz grade, each judged by `make signoff THREADS=8
-SIGNOFF_ARGS=--release` (with `GRADE=1100` for the grade): the sign-off
-command's figures under its release bars, the project's own scripts for
-what that command does not measure, and the stage reports of the same
-build (the final stage, at SS). Both builds were begun as fresh clones
-and continued from their routed databases at commit 76548e4 (Status).
-The grade's targets are the specification's except the compute clock
-(1.1 GHz), the throughput (4.4 Gb/s) and the SRAM power estimates. SRAM
-timing and power rest on the kit's typical-only fake views and are
-estimates. Release 1.0.1's figures (release-3, commit d31e9d7) are in the
-history of this file and in [runs/release_2.rst](runs/release_2.rst).
+1.2 (section "Releases"), built from the current RTL: `release-8`, the
+1.0 GHz block, and `release-g7`, the 1.1 GHz grade, each from a fresh
+clone with an empty build folder, with the sign-off command's figures
+(which its runs under the release bars repeated), the project's own
+scripts for what that command does not measure, and the stage reports of
+the same build (the final stage, at SS). The grade's targets are the
+specification's except the compute clock (1.1 GHz), the throughput
+(4.4 Gb/s) and the SRAM power estimates. SRAM timing and power rest on the
+kit's typical-only fake views and are estimates. Release 1.1's figures
+(release-7 and release-g6, commit 89eac44) are in the history of this
+file and in [runs/grade_1100.rst](runs/grade_1100.rst).
 
 | Target | Specification | 1.0 GHz block: release-8 | 1.1 GHz grade: release-g7 |
 |---|---|---|---|
@@ -116,7 +114,10 @@ folders and judged by the sign-off command:
 - the 1.1 GHz grade, run release-g7: `make signoff GRADE=1100 THREADS=8
   SIGNOFF_ARGS=--record` gave `SIGNOFF PASS pangani_wpc_1100: 28 passed`,
   with every own script, the reset check and the pin order comparison
-  passing; its run under the release bars is going.
+  passing, and the sign-off command under the release bars
+  (`signoff run signoff/pangani_wpc_1100.toml --release`, on the same
+  build at commit 47fa14b) gave `SIGNOFF PASS pangani_wpc_1100: 29
+  passed`.
 
 Both runs began at ce35ea3. Their clones were moved during the runs to
 8257001, which changes the ECO stage (hold repaired to 10 ps in both
@@ -322,6 +323,23 @@ database into `build/pangani_wpc/views/`. The integration notes, section
 
 ## Releases
 
+Release 1.2 is commit 47fa14b, with both blocks built from the RTL of
+ce35ea3, which repairs the four faults of the Status section. Its runs are
+release-8 (the 1.0 GHz block) and release-g7 (the grade), each `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` (with `GRADE=1100` for the grade)
+from a fresh clone of ce35ea3 with an empty build folder, run through
+without a stop but for the grade's finishing stage, which the
+out-of-memory killer stopped once beside release-8's and which ran again in
+the same build ([runs/reset_repair.rst](runs/reset_repair.rst), section
+6). Their runs under the release bars, the sign-off command alone on the
+same builds, are `SIGNOFF PASS pangani_wpc: 29 passed` at 615e31e and
+`SIGNOFF PASS pangani_wpc_1100: 29 passed` at 47fa14b, whose files differ
+from 615e31e's only in documents, run records, the grade's rows of
+runs/signoff.csv and the grade's pictures. Release 1.2's views are the
+hand-off set for both zone clocks (the integration notes, sections 10 and
+11). Releases 1.1 and earlier have the faults of the Status section, which
+the integration notes, section 5, list.
+
 Release 1.1 is commit 89eac44, with both blocks: the 1.1 GHz grade and the
 1.0 GHz block, each built from the RTL with the hold line of the command
 link, which fixes the fabric-reset fault of every earlier release. Its
@@ -337,9 +355,8 @@ commits between change no input of a stage before the ECO
 release-g5" and "release-7 and release-g6"). The sign-off command does not
 take `--release` and `--record` in one run, so each block had a
 `--record` run first (`make signoff ... SIGNOFF_ARGS=--record`) and its
-`make signoff ... SIGNOFF_ARGS=--release` after it. Release 1.1's views are
-the hand-off set for both zone clocks (the integration notes, sections 10
-and 11).
+`make signoff ... SIGNOFF_ARGS=--release` after it. Release 1.1's views
+were the hand-off set for both zone clocks until release 1.2.
 
 Before it, release-g4 (commit 4c01310) failed the grade on two items, both
 repaired since, and release-4 (commit cabccd6) signed the 1.0 GHz block
