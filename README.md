@@ -128,8 +128,7 @@ release runs were the sign-off command alone on the builds of the record
 runs, whose own scripts had passed, because `make signoff` would first
 synthesize the RTL again for the changed comment. The ECO stage now
 repairs hold to 10 ps in both blocks (release-7 repaired the 1.0 GHz block
-to 20 ps to bring release-6's 53.33% into the utilization band). The
-record is [runs/reset_repair.rst](runs/reset_repair.rst), and
+to 20 ps to bring release-6's 53.33% into the utilization band).
 runs/signoff.csv holds both blocks' figures from the `--record` runs.
 
 Open, or thinner than the targets:
