@@ -137,9 +137,9 @@ module wpc_ahb #(
 
   // After a reset of either domain the synchronizer outputs are not trusted
   // at once. settle[0] marks real samples, because the second stage shows its
-  // reset value for one cycle. settle[2] enables the underrun edge detectors.
-  // The compute reset is taken here as crst_level_n, which changes on hclk;
-  // crst_seen_n falls asynchronously and only sets link_hold.
+  // reset value for one cycle. The compute reset is taken here as
+  // crst_level_n, which changes on hclk; crst_seen_n falls asynchronously and
+  // only sets link_hold, which goes to the compute end alone.
   logic [2:0] settle;
 
   always_ff @(posedge hclk) begin
@@ -147,6 +147,20 @@ module wpc_ahb #(
       settle <= 3'b000;
     end else begin
       settle <= {settle[1:0], 1'b1};
+    end
+  end
+
+  // hsettle[2] enables the underrun edge detectors after a fabric reset,
+  // once their last-value flops hold a real sample. The compute reset does
+  // not restart it: it clears the underrun flags, so the detectors stay on
+  // and take every rise that follows it.
+  logic [2:0] hsettle;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      hsettle <= 3'b000;
+    end else begin
+      hsettle <= {hsettle[1:0], 1'b1};
     end
   end
 
@@ -330,9 +344,13 @@ module wpc_ahb #(
   // Command crossing, fabric end
   // --------------------------------------------------------------------------
 
-  logic        link_ok;
+  logic        hold_clear;
+  logic        hold_h;
   logic        req_waiting;
   logic        status_error;
+  logic        closing;
+  logic [1:0]  close_count;
+  logic        close_done;
   logic [31:0] result_q;
   logic        result_take;
 
@@ -356,33 +374,59 @@ module wpc_ahb #(
   // disarmed in a settled sample. crst_seen_n sets it at the fall of crst_n,
   // with no hclk edge, so that the compute end, which arms only with the
   // hold low, cannot leave a short reset and arm before the hold is up.
+  // crst_level_n sets it again, so that a release taken from a sample of
+  // cmd_armed from before the reset is undone. Its output goes only to the
+  // compute end's synchronizer: the logic here that answers a transfer
+  // takes the hold from hold_h, which the compute reset reaches only
+  // through crst_level_n, on an hclk edge.
+  assign hold_clear = link_settle[2] & !armed_sync;
+
   always_ff @(posedge hclk or negedge crst_seen_n) begin
     if (!crst_seen_n) begin
       link_hold <= 1'b1;
-    end else if (!hresetn) begin
+    end else if (!hresetn | !crst_level_n) begin
       link_hold <= 1'b1;
-    end else if (link_settle[2] & !armed_sync) begin
+    end else if (hold_clear) begin
       link_hold <= 1'b0;
     end
   end
 
-  assign link_ok = !link_hold;
+  always_ff @(posedge hclk) begin
+    if (!hresetn | !crst_level_n) begin
+      hold_h <= 1'b1;
+    end else if (hold_clear) begin
+      hold_h <= 1'b0;
+    end
+  end
 
-  assign status_ready = crst_level_n & link_ok & armed_sync & !busy;
+  assign status_ready = crst_level_n & !hold_h & armed_sync & !busy;
 
-  // Busy ends when the result is taken. A command posted while the previous
-  // acknowledge is still falling waits for it before raising the request,
-  // so that firmware polling busy alone is never refused.
+  // A command ends three hclk edges after this end first sees the
+  // acknowledge. A fall of crst_n before the first of those edges reaches
+  // crst_level_n by the third and ends the command with STATUS.error, so
+  // every command open when crst_n falls ends with the error, whatever the
+  // clock ratio and phase and with cclk stopped. The request stays high
+  // until the end, so that the compute end holds cmd_error and cmd_result,
+  // which its reset does not clear, and the end takes them from a full
+  // cycle after the reset boundary: never a value that the reset changed.
+  // A command posted while the previous acknowledge is still falling waits
+  // for it before raising the request, so that firmware polling busy alone
+  // is never refused.
+  assign close_done = closing & (close_count == 2'd2);
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       cmd_req      <= 1'b0;
       req_waiting  <= 1'b0;
       busy         <= 1'b0;
       status_error <= 1'b0;
+      closing      <= 1'b0;
+      close_count  <= 2'd0;
     end else if (!crst_level_n) begin
       cmd_req     <= 1'b0;
       req_waiting <= 1'b0;
       busy        <= 1'b0;
+      closing     <= 1'b0;
       if (busy | cmd_post) begin
         status_error <= 1'b1;
       end
@@ -396,15 +440,21 @@ module wpc_ahb #(
         cmd_req     <= 1'b1;
         req_waiting <= 1'b0;
       end
-    end else if (cmd_req & ack_sync) begin
+    end else if (close_done) begin
       cmd_req      <= 1'b0;
       busy         <= 1'b0;
+      closing      <= 1'b0;
       status_error <= cmd_error;
+    end else if (closing) begin
+      close_count <= close_count + 2'd1;
+    end else if (cmd_req & ack_sync) begin
+      closing     <= 1'b1;
+      close_count <= 2'd0;
     end
   end
 
   // Only the read commands change CMD_RESULT.
-  assign result_take = crst_level_n & cmd_req & ack_sync
+  assign result_take = crst_level_n & close_done
                      & ((cmd_word[3:0] == OP_TABLE_READ) | (cmd_word[3:0] == OP_WEIGHT_READ));
 
   always_ff @(posedge hclk) begin
@@ -507,8 +557,14 @@ module wpc_ahb #(
   logic [3:0] irq_set;
   logic [3:0] irq_status;
 
+  // The compute reset clears both flags, asynchronously at the compute end,
+  // so every rise after it is real: the last values are cleared while this
+  // end sees the reset, and a flag high after it is taken as a rise even if
+  // its low was too short to be sampled. The detectors are off while the
+  // reset is seen, when the synchronizers may still show a flag from before
+  // the fall of crst_n.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn | !crst_level_n) begin
       underrun1_last <= 1'b0;
       underrun2_last <= 1'b0;
     end else begin
@@ -519,7 +575,7 @@ module wpc_ahb #(
 
   assign irq_set[IRQ_ATI_OVER]      = compare_pending & (ati_total > threshold);
   assign irq_set[IRQ_ATI_LOST]      = lost_take;
-  assign irq_set[IRQ_UNDERRUN]      = settle[2] & ((underrun1_sync & !underrun1_last) | (underrun2_sync & !underrun2_last));
+  assign irq_set[IRQ_UNDERRUN]      = hsettle[2] & crst_level_n & ((underrun1_sync & !underrun1_last) | (underrun2_sync & !underrun2_last));
   assign irq_set[IRQ_COMPUTE_RESET] = !crst_level_n;
 
   always_ff @(posedge hclk) begin

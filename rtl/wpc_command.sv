@@ -200,11 +200,14 @@ module wpc_command #(
   assign cancel       = !hrst_level_n | !req_sync;
   assign refuse_write = (field_bank == bank_active) & cfg_lms_en;
 
+  // cmd_error, like cmd_result, is not cleared by the reset: both are read
+  // only under cmd_ack and hold while the request is high, so the fabric end
+  // never takes a value that a compute reset has changed.
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= IDLE;
       cmd_ack      <= 1'b0;
-      cmd_error    <= 1'b0;
       cfg_lms_en   <= 1'b0;
       cfg_lms_w_en <= 1'b0;
       cfg_mu       <= '0;

@@ -349,8 +349,14 @@ module wpc_fetch (
   // Underrun flags
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || trk_start) begin
+  // The reset clears the flags asynchronously, so that they are low from
+  // the fall of crst_n even with cclk stopped, and the fabric end takes any
+  // flag high after a compute reset as a new rise.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      underrun1 <= 1'b0;
+      underrun2 <= 1'b0;
+    end else if (trk_start) begin
       underrun1 <= 1'b0;
       underrun2 <= 1'b0;
     end else begin
