@@ -150,4 +150,22 @@ C9    Plan change. The asynchronous output of each  serious   Each domain takes 
       window could reach registers in different               set only the hold line.                       repair, since a zero-delay
       cycles: a table command left open for good,                                                           simulation cannot place a reset
       or half a ``SWITCH`` applied.                                                                         in a setup window
+C10   Plan change. The fabric end saw the compute   serious   A command ends three ``hclk`` edges after     ``test=compute_reset``
+      reset two ``hclk`` edges after the compute              the acknowledge is first seen, and the
+      end had cleared its acknowledge and error               request is held until then. A fall of
+      flag, so a command acknowledged as                      ``crst_n`` before the first of them ends it
+      ``crst_n`` fell ended without                           with ``STATUS.error``. The error flag and
+      ``STATUS.error`` and a refused                          result are not cleared by the compute reset.
+      ``TABLE_WRITE`` read as done.
+C11   Plan change. The underrun detectors waited    serious   The compute reset clears the flags            ``test=compute_reset``
+      for the compute reset level to settle while             asynchronously, and the fabric end clears
+      their last values followed the flags, so an             the last values while it sees the reset and
+      underrun soon after a compute reset never               counts a flag high after it as a rise.
+      set ``IRQ_STATUS.underrun``.
+C12   Plan change. The hold line, set               serious   The hold line goes only to the compute end.   the check ``reset_data`` (no flop
+      asynchronously at the fall of ``crst_n``,               The fabric logic uses a copy that the reset   outside a reset's domain other than a
+      reached the registers that answer a                     level sets.                                   synchronizer's first stage takes an
+      transfer, so a fall near an ``hclk`` edge                                                             asynchronously reset flop through
+      could give an OKAY response to a ``CMD``                                                              logic)
+      write that was never posted.
 ====  ============================================  ========  ============================================  ==================================

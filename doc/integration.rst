@@ -161,8 +161,8 @@ requires. The first word and the first transfer taken after each release
 are given in the interface specification, sections 9.1 and 9.2, and the
 state after each reset alone in section 9.3.
 
-Every release up to 1.1 (commit 89eac44) was built from RTL with faults
-at these resets and at a track start, which the current RTL repairs. The
+Every release up to 1.2 (commit 47fa14b) was built from RTL with faults
+at these resets or at a track start, which the current RTL repairs. The
 table below lists them.
 
 =============================  ===================================================
@@ -187,16 +187,30 @@ up to 1.1                      A fall of ``s_hresetn`` within the setup window o
                                ``cclk`` edge can leave a table command open until
                                a compute reset, or apply the bank of a ``SWITCH``
                                without its weights.
+1.2                            A command whose acknowledge is crossing to the
+                               fabric domain when ``crst_n`` falls can end without
+                               ``STATUS.error``, so a refused ``TABLE_WRITE`` reads
+                               as done.
+1.2                            An underrun flag that rises soon after a compute
+                               reset (within about 17 ns of the rise of ``crst_n``
+                               at 400 MHz, 70 ns at 100 MHz) does not set
+                               ``IRQ_STATUS.underrun``.
+1.2                            A fall of ``crst_n`` about 0.1 ns before the
+                               ``s_hclk`` edge that samples a ``CMD`` write can give
+                               an OKAY response to a command that is never posted.
 =============================  ===================================================
 
 On those blocks the first fault is avoided by keeping ``s_hclk`` at no less
 than 0.385 times ``cclk`` (385 MHz at 1.0 GHz) whenever the fabric reset may
 be asserted alone. No use that avoids the others was simulated.
 
-The current RTL takes the other domain's reset as data only through a
-clocked level and holds the command link from the fall of ``crst_n``, so
-it has no least width of ``crst_n`` and no limit on the ratio of the two
-clocks (the plan, sections 5 and 6).
+The current RTL takes the other domain's reset as data only at a clock
+edge, through a clocked level, and holds the command link from the fall of
+``crst_n`` by a line that goes only to the compute end, so it has no least
+width of ``crst_n`` and no limit on the ratio of the two clocks (the plan,
+sections 5 and 6). Compared with release 1.2, ``STATUS.ready`` can read 1
+for up to 3 ``s_hclk`` cycles after ``crst_n`` falls, and a command ends 3
+``s_hclk`` cycles later (the interface specification, sections 8 and 9.3).
 
 5.1 Clock insertion delay
 -------------------------

@@ -409,11 +409,16 @@ Bit     Name             Meaning
 
 Bits 3 to 5 are valid while ``STATUS.ready`` is high. They come from
 compute registers with a synchronous reset, which keep stale values while
-``cclk`` is stopped or has never run.
+``cclk`` is stopped or has never run. The underrun flags (bits 8 and 9) are
+cleared asynchronously when ``crst_n`` falls, even with ``cclk`` stopped,
+and read 0 within 3 ``s_hclk`` cycles.
 
 ``s_irq`` is high when any bit of ``IRQ_STATUS`` AND ``IRQ_ENABLE`` is
 set, or when ``n_irq`` is high. ``IRQ_STATUS.underrun`` is set when either
-underrun flag rises. ``IRQ_STATUS.compute_reset`` is set in every
+underrun flag rises. Because a compute reset clears both flags, a flag that
+is high at the first ``s_hclk`` edge after the fabric domain stops seeing
+the compute reset counts as a rise, however short its low was.
+``IRQ_STATUS.compute_reset`` is set in every
 ``s_hclk`` cycle in which the fabric domain sees the compute domain in
 reset, up to the fourth ``s_hclk`` edge after ``crst_n`` rises. A write
 that clears it during a compute reset therefore has no effect. At power-up
@@ -426,8 +431,10 @@ first ``s_hclk`` edge at which ``s_hresetn`` is high.
 A write to ``CMD`` posts a command to the compute domain. ``STATUS.busy``
 is high from the write until the command is done. The command reaches the
 compute domain within 4 ``hclk`` and 4 ``cclk`` cycles after the write, and
-``STATUS.busy`` falls within 4 ``hclk`` and 4 ``cclk`` cycles after it is
-done there. A write to ``CMD``, ``CMD_DATA``, ``CTRL``, ``OFFSET`` or a
+``STATUS.busy`` falls within 7 ``hclk`` and 4 ``cclk`` cycles after it is
+done there. The command is decided at the ``s_hclk`` edge 2 cycles before
+``STATUS.busy`` falls (the decision edge), and ``STATUS.error`` and
+``CMD_RESULT`` take their new values with the fall of ``STATUS.busy``. A write to ``CMD``, ``CMD_DATA``, ``CTRL``, ``OFFSET`` or a
 shadow weight while ``STATUS.busy`` is high, and a write to ``CMD`` while
 ``STATUS.ready`` is low, gets an ERROR response and changes nothing. A
 command with an unknown opcode completes at once with ``STATUS.error``.
@@ -502,6 +509,7 @@ LMS enables, MU, MU_W in the  0 (LMS off)                         kept; LMS goes
 compute domain                                                    with them
 offsets, rings, write bit     0, empty, no track started          kept
 count
+underrun flags                0 from the fall of ``crst_n``       kept
 ATI sector total              0, not open. A publication, or an   kept; a publication crossing
                               ``ati_lost`` report, whose total    at the reset is lost
                               closed less than one ``s_hclk``
@@ -514,18 +522,29 @@ table contents                kept, except that the LMS update    kept
 open command                  ends with ``STATUS.error``, and     one not yet started in the
                               may already have acted (for         compute domain is dropped, one
                               example a ``TABLE_WRITE`` may       started there may complete; a
-                              have written its entry)             pending ``SWITCH`` is cancelled
-                                                                  or applied in full, see below
-``STATUS.ready``              low until the compute domain is     low until the compute end of the
-                              out of reset, high within           command crossing is idle, high
-                              10 ``s_hclk`` plus 6 ``cclk``       within 5 ``s_hclk`` plus 8
-                              cycles after ``crst_n`` rises       ``cclk`` cycles after the first
-                                                                  ``s_hclk`` edge at which
-                                                                  ``s_hresetn`` is high
+                              have written its entry); see        pending ``SWITCH`` is cancelled
+                              below for when a command is open    or applied in full, see below
+``STATUS.ready``              low from the third ``s_hclk`` edge  low until the compute end of the
+                              after ``crst_n`` falls until the    command crossing is idle, high
+                              compute domain is out of reset,     within 5 ``s_hclk`` plus 8
+                              high within 10 ``s_hclk`` plus 6    ``cclk`` cycles after the first
+                              ``cclk`` cycles after ``crst_n``    ``s_hclk`` edge at which
+                              rises                               ``s_hresetn`` is high
 ============================  ==================================  ==================================
 
 While ``STATUS.ready`` is low every posted command is refused with an ERROR
-response. After a fabric reset the compute end is idle only once ``cclk``
+response. The fabric domain sees a fall of ``crst_n`` only through a
+synchronizer, so ``STATUS.ready`` can still read 1 for up to 3 ``s_hclk``
+cycles after it. A ``CMD`` write accepted then is posted and ends with
+``STATUS.error``.
+
+A command is open for the compute reset until its decision edge (section
+8). It ends with ``STATUS.error`` if ``crst_n`` falls before that edge, by
+at least the setup time of the first reset-level flop, and with its own
+outcome if ``crst_n`` falls after it, although ``STATUS.busy`` then reads 1
+for 2 more cycles. A fall within the setup and hold window of that flop can
+give either outcome, and neither outcome takes an error flag or a result
+that the compute reset has cleared. After a fabric reset the compute end is idle only once ``cclk``
 runs, so a stopped ``cclk`` keeps ``STATUS.ready`` low and no command can
 complete against a stale acknowledge. After a reset of both domains
 ``STATUS.ready`` rises within 10 ``s_hclk`` plus 8 ``cclk`` cycles after the

@@ -224,12 +224,19 @@ asynchronously, so that it holds a reset that comes while the other clock
 is stopped, and the logic of that domain takes the reset as data only from
 two further flops after it (the reset level), which change on its own
 clock. Every register that takes the other domain's reset then sees it in
-the same cycle. The asynchronous output sets only the hold line of the
-command link (section 6). The full state after each reset is given in the
-interface specification, section 9.3.
+the same cycle. In the fabric domain the asynchronous output also sets the
+hold line of the command link (section 6) at its set pin. The hold line
+drives only the compute end's synchronizer, and the fabric logic that
+answers a transfer uses a copy of it that the reset level sets. The full
+state after each reset is given in the interface specification, section
+9.3.
 
-Flops other than the synchronizers and the hold line use a synchronous
-reset or none, because no ASAP7 scan flop has an asynchronous reset.
+The compute reset clears the two underrun flags asynchronously, so that
+they are low from the fall of ``crst_n`` even with ``cclk`` stopped. The
+fabric end then counts a flag that is high once it stops seeing the reset
+as a new rise, however short the flag's low was. The other flops, apart
+from the synchronizers and the hold line, use a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous reset.
 
 6. Crossings
 ============
@@ -245,7 +252,8 @@ command             hclk to cclk   4-phase request and          ``CMD``, ``CMD_D
                                    acknowledge, armed flags     ``CTRL``, ``OFFSET``,
                                                                 shadow weights
 command result      cclk to hclk   returned with the            ``CMD_RESULT``, error flag
-                                   acknowledge
+                                   acknowledge, taken at the
+                                   command's end
 ATI publication     cclk to hclk   4-phase request and          sector total
                                    acknowledge
 lost publication    cclk to hclk   4-phase request and          none
@@ -279,7 +287,8 @@ The compute end of the command link also waits for a hold line from the
 fabric end. The fabric end raises the hold at its own reset and, through
 the asynchronous output of its compute reset synchronizer, at the fall of
 ``crst_n`` with no ``hclk`` edge, and the set lasts until that synchronizer
-is released. The fabric end then drops the hold at a sample of the compute
+is released. The reset level sets it again, which undoes a drop taken from
+a sample from before the reset. The fabric end then drops the hold at a sample of the compute
 end's flag, taken after the reset began, that shows it low, and after its
 own reset only once three samples have followed the release. The compute end arms only while it sees the hold low, four
 cycles after either reset, and disarms if it sees the hold while armed.
@@ -287,7 +296,19 @@ The hold is therefore up before a compute reset of any width can end, and
 the fabric end sees each reset through a disarmed compute end whatever the
 ratio of the two clocks, with ``cclk`` running or stopped. The compute end
 sends its flag to the fabric domain, which shows it as ``STATUS.ready`` and
-refuses a ``CMD`` write with an ERROR response while it is low.
+refuses a ``CMD`` write with an ERROR response while it is low. The hold
+line itself goes only to the compute end. ``STATUS.ready`` and the refusal
+use a copy of the hold that the reset level sets, so the logic that
+answers a transfer takes the compute reset only at an ``hclk`` edge, up to
+three cycles after the fall of ``crst_n``.
+
+A command ends three ``hclk`` cycles after the fabric end first sees its
+acknowledge, and the request stays high until then, so the compute end
+holds the result and the error flag, which its reset does not clear. A
+fall of ``crst_n`` before the first of those edges reaches the reset level
+in time and ends the command with ``STATUS.error``. A later fall leaves the
+command's own outcome, which the fabric end takes a full cycle after that
+boundary, so it never takes a value that the reset has changed.
 
 Toggle handshakes were planned first and were dropped for two cases. A
 toggle pair keeps its state in the difference between two flops in two
@@ -310,8 +331,8 @@ until then, and commands are refused instead of lost.
 =======
 
 Full scan replaces every flop except the two asynchronously cleared stages
-of each reset synchronizer, the hold line of the command link and the
-first stages of the synchronizers. The reset-level flops after a reset
+of each reset synchronizer, the hold line of the command link, the two
+underrun flags and the first stages of the synchronizers. The reset-level flops after a reset
 synchronizer are scan flops. The chains are split by clock domain, as
 listed in the table below. No lockup latch is needed, and no chain ends on
 the first stage of a synchronizer.

@@ -98,7 +98,7 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["crst_n"]
 to     = ["u_crst_sync_c.stage1", "u_crst_sync_c.stage2", "u_crst_sync_h.stage1", "u_crst_sync_h.stage2"]
-reason = "the compute reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain; the fabric logic takes it as data only from the level flops u_crst_sync_h.level1 and u_crst_sync_h.level2 after its synchronizer, and u_crst_sync_h.stage2 sets u_ahb.link_hold at its set pin"
+reason = "the compute reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain; the fabric logic takes it as data only from the level flops u_crst_sync_h.level1 and u_crst_sync_h.level2 after its synchronizer; u_crst_sync_h.stage2 sets u_ahb.link_hold at its set pin, and that flop drives only the compute end's synchronizer u_command.u_sync_hold; u_crst_sync_c.stage2 clears u_track.u_fetch.underrun1 and underrun2 at their clear pins, and those reach the fabric domain only through synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -125,7 +125,7 @@ reason = "held in the fabric domain while a command is open and taken in the com
 [[crossing]]
 scheme = "qualified"
 from   = ["u_command.cmd_error", "u_command.cmd_result"]
-reason = "held in the compute domain while the acknowledge is high and taken in the fabric domain under the synchronized acknowledge"
+reason = "held in the compute domain while the request is high and not cleared by the compute reset; the fabric domain takes them three hclk edges after it first sees the synchronized acknowledge, when the command ends"
 
 [[crossing]]
 scheme = "qualified"
