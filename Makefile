@@ -30,7 +30,8 @@ export FLOW_HOME REPORTS
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 SDC      := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place images pictures ci ci-place check-floorplan check-floorplan-bad signoff bench-taps clean FORCE
+.PHONY: all synth floorplan place images pictures ci ci-place check-floorplan check-floorplan-bad \
+	check-reset-data check-reset-data-bad signoff bench-taps clean FORCE
 all: place
 
 $(LOGS) $(REPORTS) $(STAMPS):
@@ -125,9 +126,10 @@ images: $(BUILD)/3_place.odb
 # floorplan and scan targets. Keep-outs are judged on legal placement.
 ci-place: check-floorplan check-floorplan-bad
 
-# The bench, its mutants and coverage need only the sources. The early run
-# holds the placed database's constraints and taps to the limits.
-ci: ci-place
+# The bench, its mutants, coverage and the reset check need only the
+# sources. The early run holds the placed database's constraints and taps
+# to the limits.
+ci: ci-place check-reset-data check-reset-data-bad
 	signoff run signoff/$(VARIANT).toml --only lock,design,bench,mutants,coverage \
 	  -j $(THREADS) --out build/signoff/ci-function$(GRADE)
 	signoff run signoff/$(VARIANT).toml --early $(BUILD)/3_place.odb \
@@ -141,6 +143,33 @@ check-floorplan: $(BUILD)/3_place.odb flow/settings.tcl
 check-floorplan-bad: $(BUILD)/3_place.odb
 	INPUT=$< OUTPUT=$(BUILD)/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl
 	! INPUT=$(BUILD)/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# No flop outside a reset's own domain, other than the first of a
+# synchronizer, takes the output of a flop that the reset sets or clears
+# asynchronously. The check reads the RTL alone.
+RESET_DIR   := build/checks_reset
+RESET_CHECK := python3 scripts/reset_data.py --reset crst_n:cclk --reset s_hresetn:s_hclk
+
+check-reset-data:
+	mkdir -p $(RESET_DIR)
+	$(RESET_CHECK) --design design.json --out $(RESET_DIR) 2>&1 | tee $(RESET_DIR)/reset_data.log
+
+# The check must fail on a copy of the RTL in which status_ready takes
+# link_hold in place of hold_h.
+check-reset-data-bad:
+	rm -rf $(RESET_DIR)/bad
+	mkdir -p $(RESET_DIR)/bad
+	cp -r design.json rtl macros $(RESET_DIR)/bad/
+	sed -i '/assign status_ready/s/hold_h/link_hold/' $(RESET_DIR)/bad/rtl/wpc_ahb.sv
+	if cmp -s rtl/wpc_ahb.sv $(RESET_DIR)/bad/rtl/wpc_ahb.sv; then \
+	  echo "BAD CASE BROKEN reset_data: status_ready not edited"; exit 1; fi
+	if $(RESET_CHECK) --design $(RESET_DIR)/bad/design.json --out $(RESET_DIR)/bad \
+	  >$(RESET_DIR)/bad/reset_data.log 2>&1; then \
+	  echo "BAD CASE MISSED reset_data: the check passed"; exit 1; fi
+	grep -E "^FAIL reset_data:" $(RESET_DIR)/bad/reset_data.log
+	! grep -q "could not run" $(RESET_DIR)/bad/reset_data.log
+	grep -E "^VIOLATION crst_n: .* takes u_ahb.link_hold" $(RESET_DIR)/bad/reset_data.log
+	@echo "bad case reset_data failed as expected"
 
 # ----------------------------------------------------------------------------
 # Sign-off
