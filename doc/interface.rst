@@ -526,10 +526,10 @@ open command                  ends with ``STATUS.error``, and     one not yet st
                               below for when a command is open    or applied in full, see below
 ``STATUS.ready``              low from the third ``s_hclk`` edge  low until the compute end of the
                               after ``crst_n`` falls until the    command crossing is idle, high
-                              compute domain is out of reset,     within 5 ``s_hclk`` plus 8
-                              high within 10 ``s_hclk`` plus 6    ``cclk`` cycles after the first
-                              ``cclk`` cycles after ``crst_n``    ``s_hclk`` edge at which
-                              rises                               ``s_hresetn`` is high
+                              fabric domain has seen the compute  within 5 ``s_hclk`` plus 8
+                              domain out of reset, high within    ``cclk`` cycles after the first
+                              10 ``s_hclk`` plus 6 ``cclk``       ``s_hclk`` edge at which
+                              cycles after ``crst_n`` rises       ``s_hresetn`` is high
 ============================  ==================================  ==================================
 
 While ``STATUS.ready`` is low every posted command is refused with an ERROR
