@@ -215,18 +215,31 @@ module pangani_wpc_tb;
 
   bit cclk_run = 1;
 
+  // The high half takes the odd picosecond of a period such as 0.909 ns.
   task automatic drive_cclk();
     forever begin
-      #(cclk_period / 2.0);
+      real low;
+      low = $floor(500.0 * cclk_period + 1.0e-6) / 1000.0;
+      #(cclk ? cclk_period - low : low);
       if (cclk || cclk_run) cclk = !cclk;
     end
   endtask
 
+  // A stretch set during the high half lengthens the low half that follows
+  // it, once.
+  real hclk_stretch = 0.0;
+
   task automatic drive_hclk();
     #(hclk_phase);
     forever begin
+      real half;
       s_hclk = !s_hclk;
-      #(hclk_period / 2.0);
+      half   = hclk_period / 2.0;
+      if (!s_hclk) begin
+        half         = half + hclk_stretch;
+        hclk_stretch = 0.0;
+      end
+      #(half);
     end
   endtask
 
@@ -236,16 +249,28 @@ module pangani_wpc_tb;
     hcycles(2);
   endtask
 
-  int edge_count     = 0;
-  int crst_rise_edge = 1 << 30;
-  int crst_fall_edge = 0;
-  bit crst_fell      = 0;
+  int      edge_count      = 0;
+  int      crst_rise_edge  = 1 << 30;
+  int      crst_fall_edge  = 0;
+  bit      crst_fell       = 0;
+  realtime cclk_rise_at    = 0;
+  int      hclk_edges      = 0;
+  int      crst_fall_hedge = -1000;
+  int      crst_falls      = 0;
 
-  always @(posedge cclk) edge_count++;
+  always @(posedge cclk) begin
+    edge_count++;
+    cclk_rise_at = $realtime;
+  end
+
+  always @(posedge s_hclk) hclk_edges++;
+
   always @(posedge crst_n) crst_rise_edge = edge_count;
   always @(negedge crst_n) begin
-    crst_fall_edge = edge_count;
-    crst_fell      = 1;
+    crst_fall_edge  = edge_count;
+    crst_fell       = 1;
+    crst_fall_hedge = hclk_edges;
+    crst_falls++;
   end
 
   task automatic cycles(int count);
@@ -896,11 +921,18 @@ module pangani_wpc_tb;
     logic [31:0] wdata;
     logic [31:0] rdata;
     bit          resp;
+    int          addr_edge;
+    int          end_edge;
   } transfer_t;
 
   transfer_t transfers [$];
   bit        master_busy     = 0;
   int        foreign_percent = 0;
+
+  // hclk_edges at the address phase and at the end of the data phase of
+  // the last own transfer
+  int last_addr_edge = 0;
+  int last_end_edge  = 0;
 
   function automatic void drive_idle_bus();
     s_htrans = 2'b00;
@@ -948,8 +980,9 @@ module pangani_wpc_tb;
       #(HSAMPLE);
       if (active >= 0) begin
         if (s_hready === 1'b1) begin
-          transfers[active].resp  = s_hresp;
-          transfers[active].rdata = s_hrdata;
+          transfers[active].resp     = s_hresp;
+          transfers[active].rdata    = s_hrdata;
+          transfers[active].end_edge = hclk_edges + 1;
           if (verbose && (!transfers[active].sel || transfers[active].addr[12] !== id_strap)) begin
             $display("[%0.1f ns] AHB foreign %s hsel %b haddr %h", $realtime,
                      transfers[active].write ? "write" : "read", transfers[active].sel, transfers[active].addr);
@@ -959,6 +992,7 @@ module pangani_wpc_tb;
         end
       end
       if (s_hready === 1'b1 && issued < transfers.size()) begin
+        transfers[issued].addr_edge = hclk_edges + 1;
         active = issued;
         issued++;
       end
@@ -973,13 +1007,15 @@ module pangani_wpc_tb;
 
   function automatic transfer_t make_transfer(bit write, int offset, logic [31:0] data, logic [2:0] size);
     transfer_t item;
-    item.write = write;
-    item.addr  = {id_strap, 12'(offset)};
-    item.size  = size;
-    item.sel   = 1;
-    item.wdata = data;
-    item.rdata = 0;
-    item.resp  = 0;
+    item.write     = write;
+    item.addr      = {id_strap, 12'(offset)};
+    item.size      = size;
+    item.sel       = 1;
+    item.wdata     = data;
+    item.rdata     = 0;
+    item.resp      = 0;
+    item.addr_edge = 0;
+    item.end_edge  = 0;
     return item;
   endfunction
 
@@ -1007,8 +1043,10 @@ module pangani_wpc_tb;
     if (write && (offset == REG_IRQ_ENABLE || offset == REG_IRQ_STATUS)) irq_lag_until = NEVER;
     ahb_run();
     if (irq_lag_until == NEVER) irq_lag_until = $realtime + 3 * hclk_period;
-    rdata = transfers[own].rdata;
-    resp  = transfers[own].resp;
+    rdata          = transfers[own].rdata;
+    resp           = transfers[own].resp;
+    last_addr_edge = transfers[own].addr_edge;
+    last_end_edge  = transfers[own].end_edge;
     if (verbose) begin
       $display("[%0.1f ns] AHB %s %s size %0d: %h %s", $realtime, write ? "write" : "read",
                register_name(offset), size, write ? data : rdata, resp ? "ERROR" : "OKAY");
@@ -1047,6 +1085,13 @@ module pangani_wpc_tb;
            || weight_group(offset) >= 0;
   endfunction
 
+  // The fabric end sees a fall of crst_n through a synchronizer, so a read
+  // that ends within 3 s_hclk cycles of the fall can still show STATUS.ready
+  // from before it. The read that takes STATUS at the third edge cannot.
+  function automatic bit ready_stale(int end_edge);
+    return end_edge - crst_fall_hedge >= 1 && end_edge - crst_fall_hedge <= 3;
+  endfunction
+
   function automatic void expected_status(output logic [31:0] value, output logic [31:0] mask);
     realtime now;
     now   = $realtime;
@@ -1062,7 +1107,7 @@ module pangani_wpc_tb;
     value[9] = model.underrun[1];
     if (cmd_open || cmd_aborting) mask[2:0] = 3'b000;
     if (cmd_open && (cmd_word[3:0] == OP_CONFIG || cmd_word[3:0] == OP_TRACK_START)) mask[9:3] = 7'h00;
-    if (now < ready_unsure_until) mask[2] = 0;
+    if (now < ready_unsure_until || ready_stale(last_end_edge)) mask[2] = 0;
     if (now < status_unsure_until || compute_in_reset) mask[9:8] = 2'b00;
     if (now < status_unsure_until || compute_in_reset) mask[5:3] = 3'b000;
     if (underrun_unknown) mask[9:8] = 2'b00;
@@ -1183,7 +1228,9 @@ module pangani_wpc_tb;
   endtask
 
   task automatic serve_checked_write(int offset, logic [31:0] data);
-    if (offset == REG_CMD && $realtime < ready_unsure_until) fail("stimulus: CMD written while STATUS.ready is unsettled");
+    if (offset == REG_CMD && ($realtime < ready_unsure_until || hclk_edges + 1 - crst_fall_hedge <= 2)) begin
+      fail("stimulus: CMD written while STATUS.ready is unsettled");
+    end
     serve_write(offset, data, write_refused(offset));
   endtask
 
@@ -1191,6 +1238,9 @@ module pangani_wpc_tb;
     bit resp;
     serve_transfer(0, offset, 0, 3'd2, data, resp);
     if (resp !== 1'b0) fail($sformatf("read of %s: ERROR response", register_name(offset)));
+    if (offset == REG_STATUS && last_end_edge - crst_fall_hedge == 4 && data[2] !== 1'b0) begin
+      fail($sformatf("STATUS %h: ready taken high at the third s_hclk edge after crst_n fell", data));
+    end
   endtask
 
   task automatic serve_check(int offset);
@@ -1443,7 +1493,7 @@ module pangani_wpc_tb;
     start = $realtime;
     forever begin
       serve_read(REG_STATUS, data);
-      if (data[2] === 1'b1) break;
+      if (data[2] === 1'b1 && !ready_stale(last_end_edge)) break;
       if ($realtime - start > limit_ns) begin
         fail("STATUS.ready never rose");
         break;
@@ -1621,7 +1671,6 @@ module pangani_wpc_tb;
     if (verbose) note($sformatf("crst_n falls at cclk edge %0d", edge_count));
     irq_event(IRQ_COMPUTE_RESET, $realtime + 8 * hclk_period);
     fab_ready           = 0;
-    ready_unsure_until  = $realtime + 4 * hclk_period;
     status_unsure_until = NEVER;
     if (cmd_open) cmd_aborting = 1;
     #(0.05 * cclk_period);
@@ -2068,6 +2117,15 @@ module pangani_wpc_tb;
     // two track starts between an aborted write and its retry
     retry_after_two_starts(0);
     retry_after_two_starts(1);
+
+    // commands cut by short compute resets
+    stream_pause();
+    beats0.delete();
+    beats1.delete();
+    cut_sweeps(CUT_READ);
+    cut_sweeps(CUT_CONFIG);
+    cut_sweeps(CUT_WRITE);
+    clear_irq();
     final_checks();
   endtask
 
@@ -2245,10 +2303,146 @@ module pangani_wpc_tb;
     reg_check(REG_IRQ_STATUS);
     clear_irq();
 
+    // underruns right after a compute reset, and flags left from before one
+    stream_pause();
+    beats0.delete();
+    beats1.delete();
+    underruns_after_compute_reset();
+
     new_track(1100);
     push_sector(1024, DATA_RANDOM, 0, 0);
     wait_words();
     final_checks();
+  endtask
+
+  // IRQ_STATUS cleared and read back. Words written with no track started
+  // leave the underrun bit unknown to the bench, so these checks read it
+  // themselves.
+  task automatic irq_cleared(string where);
+    logic [31:0] data;
+    settle_publications();
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    fab_irq[IRQ_UNDERRUN] = 0;
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[3:0] !== 4'h0) fail($sformatf("IRQ_STATUS %h right after it was cleared; %s", data, where));
+  endtask
+
+  // Write words with no TRACK_START underrun both rings. They start delay
+  // cclk cycles after crst_n rises, so the flags can rise before the fabric
+  // end has stopped seeing the reset.
+  task automatic underrun_after_reset(real width, int delay);
+    logic [31:0] data;
+    logic [31:0] expected;
+    string       where;
+    where = $sformatf("crst_n low for %0.1f ns, write words from %0d cclk cycles after it rose, s_hclk %0.1f MHz",
+                      width, delay, 1000.0 / hclk_period);
+    irq_cleared(where);
+    @(posedge s_hclk);
+    #(real'($urandom_range(998) + 1) / 1000.0 * hclk_period);
+    compute_reset_pulse(width);
+
+    // the first word goes out at the delay-th falling edge of cclk
+    cycles(delay - 1);
+    #(0.1 * cclk_period);
+    for (int i = 0; i < 24; i++) push_word(1, 0, 4'($urandom), 0, $urandom);
+    wait_ready();
+    wait_words();
+    hcycles(4);
+
+    expected = 32'h0000_0304 | (32'(fab_error) << 1);
+    reg_read(REG_STATUS, data);
+    if ((data & 32'h0000_033F) !== expected) fail($sformatf("STATUS %h, expected %h; %s", data, expected, where));
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[3:0] !== 4'hC) fail($sformatf("IRQ_STATUS %h, expected underrun and compute_reset (c); %s", data, where));
+    fab_irq[IRQ_UNDERRUN] = data[IRQ_UNDERRUN];
+  endtask
+
+  // Flags high from before a compute reset are cleared by it, within 3
+  // s_hclk cycles even with cclk stopped, and set no interrupt after it.
+  task automatic stale_underrun_reset(bit stop_clock);
+    logic [31:0] data;
+    real         period;
+    string       where;
+    where = $sformatf("underrun flags set before a compute reset with cclk %s, s_hclk %0.1f MHz",
+                      stop_clock ? "stopped" : "running", 1000.0 / hclk_period);
+    reg_read(REG_STATUS, data);
+    if (data[9:8] !== 2'b11) fail($sformatf("stimulus: STATUS %h ahead of the reset; %s", data, where));
+    cycles(70);
+    irq_cleared(where);
+
+    period = cclk_period;
+    compute_reset_begin(stop_clock);
+    status_at_third_edge(data);
+    if (data[9:8] !== 2'b00) fail($sformatf("STATUS %h: underrun flags still set 3 s_hclk cycles after crst_n fell; %s", data, where));
+    hcycles(4);
+    compute_reset_end();
+    hcycles(4);
+    if (stop_clock) start_cclk(period);
+    wait_ready();
+    hcycles(8);
+
+    reg_read(REG_STATUS, data);
+    if (data[9:8] !== 2'b00) fail($sformatf("STATUS %h: underrun flags set after the reset; %s", data, where));
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[3:0] !== 4'h8) fail($sformatf("IRQ_STATUS %h, expected compute_reset alone (8); %s", data, where));
+    irq_cleared(where);
+    for (int i = 0; i < 5; i++) begin
+      hcycles(20);
+      reg_read(REG_IRQ_STATUS, data);
+      if (data[IRQ_UNDERRUN] !== 1'b0) fail($sformatf("IRQ_STATUS %h: underrun set with no underrun since the reset; %s", data, where));
+    end
+  endtask
+
+  // A fabric reset alone keeps the flags, and a flag high across it does
+  // not rise, so IRQ_STATUS.underrun stays clear after it. The reads start
+  // at once because the synchronizer's second stage shows 0 for one cycle
+  // after the release, which must not be taken as a low.
+  task automatic underrun_across_fabric_reset();
+    logic [31:0] data;
+    string       where;
+    where = $sformatf("underrun flags set before a fabric reset, s_hclk %0.1f MHz", 1000.0 / hclk_period);
+    reg_read(REG_STATUS, data);
+    if (data[9:8] !== 2'b11) fail($sformatf("stimulus: STATUS %h ahead of the reset; %s", data, where));
+    cycles(70);
+    irq_cleared(where);
+
+    fabric_reset_begin();
+    hcycles(3);
+    fabric_reset_end();
+    for (int i = 0; i < 6; i++) begin
+      reg_read(REG_IRQ_STATUS, data);
+      if (data[3:0] !== 4'h0) fail($sformatf("IRQ_STATUS %h after a fabric reset with no underrun since, expected 0; %s", data, where));
+      hcycles(i);
+    end
+
+    wait_ready();
+    reg_read(REG_STATUS, data);
+    if (data[9:8] !== 2'b11) fail($sformatf("STATUS %h: underrun flags not kept across the fabric reset; %s", data, where));
+    hcycles(20);
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[3:0] !== 4'h0) fail($sformatf("IRQ_STATUS %h after a fabric reset with no underrun since, expected 0; %s", data, where));
+    reg_write(REG_IRQ_ENABLE, 32'hF);
+  endtask
+
+  task automatic underruns_after_compute_reset();
+    real periods [2];
+    real widths [4];
+    int  delays [6];
+    periods = '{HCLK_PERIOD, 10.0};
+    widths  = '{5.5, 0.9, 2.7, 23.0};
+    delays  = '{10, 3, 5, 8, 14, 20};
+    foreach (periods[p]) begin
+      set_hclk_period(periods[p]);
+      start_track(0, 0, 0, 0);
+      foreach (delays[d]) underrun_after_reset(widths[d % 4], delays[d]);
+      underrun_across_fabric_reset();
+      stale_underrun_reset(0);
+      underrun_after_reset(5.5, 10);
+      stale_underrun_reset(1);
+      note($sformatf("s_hclk %0.1f MHz: %0d underruns starting 3 to 20 cclk cycles after a compute reset, flags left across a fabric reset, and across a compute reset with cclk running and stopped",
+                     1000.0 / hclk_period, $size(delays) + 1));
+    end
+    set_hclk_period(HCLK_PERIOD);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2382,6 +2576,10 @@ module pangani_wpc_tb;
     beats1.delete();
     short_compute_resets();
     clear_irq();
+
+    // refused table writes cut by the reset
+    refused_writes_cut();
+    clear_irq();
     final_checks();
   endtask
 
@@ -2398,6 +2596,55 @@ module pangani_wpc_tb;
     status_unsure_until = $realtime + event_window();
   endtask
 
+  // pulse that runs beside the caller's transfers
+  realtime pulse_at    = NEVER;
+  real     pulse_width = 0.0;
+
+  always begin
+    wait (pulse_at < NEVER);
+    if (pulse_at > $realtime) #(pulse_at - $realtime);
+    compute_reset_pulse(pulse_width);
+    pulse_at = NEVER;
+  end
+
+  // The read is queued at the first s_hclk edge after the fall, so its
+  // address phase is at the second and it takes STATUS at the third. The
+  // instance above is kept from stalling the bus meanwhile.
+  task automatic status_at_third_edge(output logic [31:0] data);
+    int fall;
+    fall        = crst_fall_hedge;
+    north_quiet = 1;
+    wait (hclk_edges > fall);
+    reg_read(REG_STATUS, data);
+    north_quiet = 0;
+    if (last_end_edge - fall != 4) begin
+      fail($sformatf("stimulus: STATUS read ended %0d s_hclk edges after crst_n fell, not 4", last_end_edge - fall));
+    end
+  endtask
+
+  // A CMD write right after a fall of crst_n can still find STATUS.ready
+  // high. Accepted, it must end with STATUS.error. Its address phase is at
+  // the first or second edge after the fall, and one at the third or later
+  // must be refused.
+  task automatic cmd_after_fall(logic [31:0] word, output bit accepted);
+    logic [31:0] data;
+    bit          resp;
+    int          fall;
+    fall        = crst_fall_hedge;
+    north_quiet = 1;
+    own_transfer(1, REG_CMD, word, 3'd2, data, resp);
+    north_quiet = 0;
+    accepted    = resp === 1'b0;
+    if (!accepted) return;
+    if (last_addr_edge - fall > 2) begin
+      fail($sformatf("CMD write accepted with its address phase at the s_hclk edge %0d after crst_n fell",
+                     last_addr_edge - fall));
+    end
+    apply_write(REG_CMD, word);
+    cmd_aborting = 1;
+    wait_cmd_abort();
+  endtask
+
   // No least width of crst_n is stated, and s_hclk may run at any rate up
   // to 400 MHz, so STATUS.ready must come back after every pulse.
   task automatic short_compute_resets();
@@ -2406,25 +2653,46 @@ module pangani_wpc_tb;
     realtime     start;
     realtime     slowest;
     logic [31:0] data;
+    int          posted;
+    int          accepted;
+    int          falls;
     periods      = '{10.0, 9.0, 8.0, 6.667};
     width_cycles = '{0.879, 1.3, 2.2, 3.5, 4.8};
     foreach (periods[p]) begin
       set_hclk_period(periods[p]);
-      slowest = 0;
+      slowest  = 0;
+      posted   = 0;
+      accepted = 0;
       foreach (width_cycles[w]) begin
         real width;
         real phase;
+        bit  taken;
         width = width_cycles[w] * cclk_period;
         cycles(70);
         @(posedge s_hclk);
-        phase = real'($urandom_range(999)) / 1000.0 * hclk_period;
+        phase = real'($urandom_range(998) + 1) / 1000.0 * hclk_period;
         #(phase);
-        start = $realtime;
-        compute_reset_pulse(width);
+        start       = $realtime;
+        falls       = crst_falls;
+        pulse_width = width;
+        pulse_at    = start;
+        wait (crst_falls != falls);
+
+        // a CMD write while ready can read 1, or STATUS at the third edge
+        if (w % 2 == 1) begin
+          cmd_after_fall(OP_WEIGHT_READ | (32'($urandom_range(4 * taps - 1)) << 16), taken);
+          posted++;
+          if (taken) accepted++;
+        end else begin
+          status_at_third_edge(data);
+        end
+        wait (pulse_at == NEVER);
 
         // ready within 2 us, then a command
         data = 0;
-        while (data[2] !== 1'b1 && $realtime - start < 2000.0) reg_read(REG_STATUS, data);
+        while (!(data[2] === 1'b1 && !ready_stale(last_end_edge)) && $realtime - start < 2000.0) begin
+          reg_read(REG_STATUS, data);
+        end
         if (data[2] !== 1'b1) begin
           fail($sformatf("STATUS %h: ready still low 2 us after crst_n was low for %0.3f ns from %0.3f ns, s_hclk %0.1f MHz",
                          data, width, start, 1000.0 / hclk_period));
@@ -2441,10 +2709,339 @@ module pangani_wpc_tb;
         reg_check(REG_CMD_RESULT);
         reg_check(REG_STATUS);
       end
-      note($sformatf("s_hclk %0.1f MHz: ready at most %0.1f ns after a short crst_n pulse",
-                     1000.0 / hclk_period, slowest));
+      note($sformatf("s_hclk %0.1f MHz: ready at most %0.1f ns after a short crst_n pulse, %0d of %0d CMD writes right after the fall accepted",
+                     1000.0 / hclk_period, slowest, accepted, posted));
     end
     set_hclk_period(HCLK_PERIOD);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Commands cut by a compute reset
+  // --------------------------------------------------------------------------
+
+  localparam int CUT_REFUSED = 0;
+  localparam int CUT_READ    = 1;
+  localparam int CUT_CONFIG  = 2;
+  localparam int CUT_WRITE   = 3;
+
+  localparam real CUT_WIDTH = 5.4;
+
+  function automatic string cut_name(int kind);
+    case (kind)
+      CUT_REFUSED: return "refused TABLE_WRITE";
+      CUT_READ:    return "TABLE_READ";
+      CUT_CONFIG:  return "CONFIG";
+      default:     return "TABLE_WRITE to the inactive bank";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] new_table_word(bit bank, int entry);
+    logic [31:0] word;
+    do word = table_word(LOAD_MODERATE, entry); while (word == model.table_read(bank, entry));
+    return word;
+  endfunction
+
+  task automatic next_hclk_edge();
+    int seen;
+    seen = hclk_edges;
+    wait (hclk_edges != seen);
+  endtask
+
+  // Stretch of s_hclk that brings its edge ahead ns from now to the given
+  // cclk phase, or 0 where that edge has the phase already
+  function automatic real phase_gap(real phase, real ahead);
+    real gap;
+    gap = phase - ($realtime + ahead - cclk_rise_at);
+    gap = gap - cclk_period * $floor(gap / cclk_period);
+    gap = $floor(1000.0 * gap + 0.5) / 1000.0;
+    return gap > 0.0005 && gap < cclk_period - 0.0005 ? gap : 0.0;
+  endfunction
+
+  // A command posted at an s_hclk edge with a given cclk phase runs through
+  // the crossing in the same cycles every time. Where none of the next four
+  // edges has the phase, the next s_hclk cycle is stretched by less than a
+  // cclk period to make it, which the fabric domain takes like any slower
+  // cycle. A phase below 0 takes the next edge.
+  task automatic await_cclk_phase(real phase);
+    int  ahead;
+    real offset;
+    next_hclk_edge();
+    if (phase < 0.0 || phase_gap(phase, 0.0) == 0.0) return;
+    ahead = 0;
+    for (int k = 1; k <= 4 && ahead == 0; k++) if (phase_gap(phase, k * hclk_period) == 0.0) ahead = k;
+    if (ahead == 0) begin
+      hclk_stretch = phase_gap(phase, hclk_period);
+      ahead        = 1;
+    end
+    repeat (ahead) next_hclk_edge();
+    offset = $realtime - cclk_rise_at - phase;
+    if (offset > 0.001 || offset < -0.001) fail($sformatf("stimulus: s_hclk edge at cclk phase %0.3f ns, not %0.3f ns", offset + phase, phase));
+  endtask
+
+  // The cclk phases of the s_hclk edges where they repeat within two edges.
+  // Elsewhere, as with cclk at 0.909 ns, two phases half a cclk period apart
+  // stand for them, each an eighth of a period after a cclk edge.
+  real cut_phases [$];
+
+  task automatic find_cut_phases();
+    cut_phases.delete();
+    for (int i = 0; i < 6; i++) begin
+      real phase;
+      bit  known;
+      await_cclk_phase(-1.0);
+      phase = $realtime - cclk_rise_at;
+      known = 0;
+      foreach (cut_phases[p]) if (phase - cut_phases[p] < 0.001 && cut_phases[p] - phase < 0.001) known = 1;
+      if (!known) cut_phases.push_back(phase);
+    end
+    if (cut_phases.size() > 2) begin
+      cut_phases.delete();
+      cut_phases.push_back($floor(125.0 * cclk_period) / 1000.0);
+      cut_phases.push_back($floor(625.0 * cclk_period) / 1000.0);
+    end
+  endtask
+
+  // Sets up the command and gives its CMD word. CTRL.lms_en is set by
+  // CONFIG for the refused write, and a TABLE_READ of another entry leaves
+  // a different CMD_RESULT ahead of a cut TABLE_READ.
+  task automatic cut_prepare(int kind, int entry, output logic [31:0] word);
+    bit bank;
+    case (kind)
+      CUT_REFUSED: begin
+        configure_lms(1, 0, 3, 3);
+        bank = model.bank;
+        reg_write(REG_CMD_DATA, new_table_word(bank, entry));
+        word = OP_TABLE_WRITE | (32'(bank) << 4) | (32'(entry) << 8);
+      end
+      CUT_READ: begin
+        int other;
+        bank  = 1'($urandom);
+        other = (entry + 1 + $urandom_range(125)) % 128;
+        if (model.table_read(bank, other) == model.table_read(bank, entry)) table_write(bank, other, new_table_word(bank, entry));
+        table_check(bank, other, $urandom_range(3));
+        word = OP_TABLE_READ | (32'(bank) << 4) | (32'($urandom_range(3)) << 5) | (32'(entry) << 8);
+      end
+      CUT_CONFIG: begin
+        reg_write(REG_CTRL, 32'h0000_6203);
+        word = OP_CONFIG;
+      end
+      default: begin
+        bank = !model.bank;
+        reg_write(REG_CMD_DATA, new_table_word(bank, entry));
+        word = OP_TABLE_WRITE | (32'(bank) << 4) | (32'(entry) << 8);
+      end
+    endcase
+    hcycles(4);
+  endtask
+
+  // The CMD write is queued at an edge of the given cclk phase, so its data
+  // phase ends two edges later (end_edge). With a delay of 0 or more,
+  // crst_n falls that long after end_edge. The instance above must not
+  // stall the bus for these counts to hold, and the caller lets it again.
+  task automatic post_at_phase(logic [31:0] word, real phase, real delay, real width, output int end_edge);
+    int start_edge;
+    north_quiet = 1;
+    await_cclk_phase(phase);
+    start_edge = hclk_edges;
+    if (delay >= 0.0) begin
+      pulse_width = width;
+      pulse_at    = $realtime + 2.0 * hclk_period + delay;
+    end
+    post_cmd(word);
+    end_edge = last_end_edge;
+    if (end_edge != start_edge + 2) begin
+      fail($sformatf("stimulus: CMD write ended %0d s_hclk edges after it was queued, not 2", end_edge - start_edge));
+    end
+  endtask
+
+  // Edges from the end of the CMD write to the fall of STATUS.busy, from
+  // three runs with no reset whose reads start one edge apart. The reads
+  // come every third edge, so over the three runs the earliest read that
+  // shows busy low takes STATUS one edge after the fall. The three runs go
+  // through the crossing in the same cycles, so their first reads with busy
+  // low take STATUS at three consecutive edges.
+  task automatic learn_busy_fall(int kind, real phase, output int earliest);
+    int latest;
+    int sum;
+    earliest = 1 << 30;
+    latest   = 0;
+    sum      = 0;
+    for (int shift = 0; shift < 3; shift++) begin
+      logic [31:0] word;
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [31:0] mask;
+      int          end_edge;
+      int          taken;
+      realtime     start;
+      cut_prepare(kind, $urandom_range(127), word);
+      post_at_phase(word, phase, -1.0, 0.0, end_edge);
+      wait (hclk_edges >= end_edge + shift);
+      start = $realtime;
+      data  = 32'h1;
+      while (data[0] !== 1'b0 && $realtime - start < 4000.0) reg_read(REG_STATUS, data);
+      north_quiet = 0;
+      taken       = last_end_edge - 1 - end_edge;
+      earliest    = taken - 1 < earliest ? taken - 1 : earliest;
+      latest      = taken - 1 > latest ? taken - 1 : latest;
+      sum         = sum + taken - 1;
+      complete_cmd();
+      cmd_open = 0;
+      expected_status(value, mask);
+      if (((data ^ value) & mask) != 0) fail($sformatf("STATUS %h after command %h, expected %h (mask %h)", data, word, value, mask));
+    end
+    if (latest - earliest != 2 || sum != 3 * earliest + 3) begin
+      fail($sformatf("stimulus: %s at cclk phase %0.3f ns: busy low first read %0d to %0d edges after the CMD write, not at three consecutive edges",
+                     cut_name(kind), phase, earliest + 1, latest + 1));
+    end
+  endtask
+
+  // One command with crst_n low from delay after the end of its CMD write.
+  // The command is decided decision ns after that edge, 2 cycles before
+  // busy falls: a fall before the decision edge ends it with STATUS.error
+  // and the previous CMD_RESULT, a fall after it with its own outcome.
+  task automatic cut_trial(int kind, int entry, real phase, real delay, real decision, output logic [31:0] status);
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] written;
+    bit          error;
+    bit          bank;
+    int          end_edge;
+    realtime     start;
+    string       where;
+
+    cut_prepare(kind, entry, word);
+    bank     = word[4];
+    previous = fab_cmd_result;
+    written  = fab_cmd_data;
+    post_at_phase(word, phase, delay, CUT_WIDTH, end_edge);
+    wait (pulse_at == NEVER);
+    north_quiet = 0;
+
+    // outcome once busy is low
+    error = kind == CUT_REFUSED || delay < decision;
+    where = $sformatf("%s of entry %0d, crst_n low for %0.1f ns from %0.3f ns after the CMD write%s, s_hclk %0.1f MHz, cclk period %0.3f ns",
+                      cut_name(kind), entry, CUT_WIDTH, delay,
+                      decision < 0.0 ? "" : $sformatf(" (decision edge at %0.1f ns)", decision),
+                      1000.0 / hclk_period, cclk_period);
+    start = $realtime;
+    data  = 32'h1;
+    while (data[0] !== 1'b0 && $realtime - start < 2000.0) reg_read(REG_STATUS, data);
+    status = data;
+    if (data[0] !== 1'b0) fail($sformatf("STATUS %h: still busy 2 us after the reset; %s", data, where));
+    else if (data[1] !== error) fail($sformatf("STATUS %h: error %b, expected %b; %s", data, data[1], error, where));
+    cmd_open     = 0;
+    cmd_aborting = 0;
+    fab_error    = data[1] === 1'b1;
+    if (kind == CUT_READ) begin
+      fab_cmd_result = error ? previous : model.table_read(bank, entry);
+      reg_read(REG_CMD_RESULT, data);
+      if (data !== fab_cmd_result) fail($sformatf("CMD_RESULT %h, expected %h; %s", data, fab_cmd_result, where));
+    end
+    wait_ready();
+    reg_check(REG_STATUS);
+
+    // table entry
+    if (kind == CUT_REFUSED) table_check(bank, entry, $urandom_range(3));
+    if (kind == CUT_WRITE && !error) begin
+      model.table_write(bank, entry, written);
+      table_check(bank, entry, $urandom_range(3));
+    end
+
+    // a write ended by the reset may already have written its entry
+    if (kind == CUT_WRITE && error) begin
+      run_cmd(OP_TABLE_READ | (32'(bank) << 4) | (32'($urandom_range(3)) << 5) | (32'(entry) << 8));
+      reg_read(REG_CMD_RESULT, data);
+      if (data === written) begin
+        model.table_write(bank, entry, written);
+        fab_cmd_result = written;
+      end else if (data !== fab_cmd_result) begin
+        fail($sformatf("entry reads %h, neither its value %h nor the data written %h; %s", data, fab_cmd_result, written, where));
+      end
+    end
+  endtask
+
+  // A fall within a picosecond or two of an s_hclk edge has no defined
+  // side in this simulation, so the sweep steps around the edges.
+  function automatic real off_edge(real delay);
+    real fraction;
+    fraction = delay - hclk_period * $floor(delay / hclk_period);
+    if (fraction < 0.002) return delay + 0.003;
+    if (hclk_period - fraction < 0.002) return delay - 0.003;
+    return delay;
+  endfunction
+
+  // crst_n falls at steps of a fifth of an s_hclk cycle, each with a random
+  // part, from before the compute end can acknowledge to past the fall of
+  // busy, at every cclk phase the s_hclk edges take.
+  task automatic cut_sweep(int kind);
+    real step;
+    step = hclk_period / 5.0;
+    find_cut_phases();
+    foreach (cut_phases[p]) begin
+      real phase;
+      real decision;
+      real first;
+      real last;
+      int  earliest;
+      int  trials;
+      int  errors_seen;
+      phase = cut_phases[p];
+      learn_busy_fall(kind, phase, earliest);
+      decision    = real'(earliest - 2) * hclk_period;
+      first       = 2.0 * cclk_period;
+      last        = real'(earliest + 1) * hclk_period;
+      trials      = 0;
+      errors_seen = 0;
+      for (int n = 0; first + n * step < last; n++) begin
+        real         delay;
+        logic [31:0] status;
+        delay = off_edge(first + (n + real'($urandom_range(999)) / 1000.0) * step);
+        cut_trial(kind, $urandom_range(127), phase, delay, decision, status);
+        trials++;
+        if (status[1] === 1'b1) errors_seen++;
+      end
+      note($sformatf("%s at s_hclk %0.1f MHz, cclk period %0.3f ns and phase %0.3f ns: busy falls %0d edges after the CMD write, %0d cuts, %0d ended with error",
+                     cut_name(kind), 1000.0 / hclk_period, cclk_period, phase, earliest, trials, errors_seen));
+    end
+  endtask
+
+  // The sweeps run at s_hclk 400 and 100 MHz.
+  task automatic cut_sweeps(int kind);
+    real periods [2];
+    periods = '{HCLK_PERIOD, 10.0};
+    foreach (periods[p]) begin
+      set_hclk_period(periods[p]);
+      cut_sweep(kind);
+    end
+    set_hclk_period(HCLK_PERIOD);
+  endtask
+
+  // Refused TABLE_WRITE cut by a compute reset, at both clock rates and at a
+  // cclk period that does not divide the s_hclk period
+  task automatic refused_writes_cut();
+    real period;
+    if (model.bank != 0) fail("stimulus: bank 1 active ahead of the refused writes");
+
+    // CMD write ends at 0, crst_n falls at 5.24 ns and rises 5.4 ns later
+    find_cut_phases();
+    foreach (cut_phases[p]) begin
+      logic [31:0] status;
+      cut_trial(CUT_REFUSED, 27, cut_phases[p], 5.24, -1.0, status);
+      note($sformatf("TABLE_WRITE of entry 27 refused, crst_n falling 5.24 ns after its CMD write at cclk phase %0.3f ns: STATUS %h",
+                     cut_phases[p], status));
+    end
+
+    cut_sweeps(CUT_REFUSED);
+    period = cclk_period;
+    cycles(64);
+    stop_cclk();
+    start_cclk(0.909);
+    cut_sweeps(CUT_REFUSED);
+    cycles(64);
+    stop_cclk();
+    start_cclk(period);
   endtask
 
   // --------------------------------------------------------------------------
