@@ -220,7 +220,7 @@ of each tree, from the clock pin to the clock pins of the registers and
 SRAMs. The table below gives the earliest and latest sink at each corner,
 with the routed parasitics of the final block, as the project's own check
 ``insertion_delay`` measured them in the 1.0 GHz block's run release-8,
-built from the current RTL. The SRAM clock pins are timed with the
+of release 1.2. The SRAM clock pins are timed with the
 macros' typical-only models at every corner, so their arrivals rest on an
 estimate.
 
@@ -432,7 +432,7 @@ their drops add. The SoC grid must therefore keep its own drop to the M9
 pins within what is left after the block's share.
 
 The table below gives the figures of the sign-off command in release-8,
-the 1.0 GHz block built from the current RTL, on the sustained workload (``test=workload``, 15.4 us of traffic at 4.0 Gb/s) at the typical
+the 1.0 GHz block of release 1.2, on the sustained workload (``test=workload``, 15.4 us of traffic at 4.0 Gb/s) at the typical
 corner, with the routed parasitics.
 
 ==========================  ==========  ===================================
@@ -610,8 +610,8 @@ up to 1.0 GHz                  release 1.2 (``build/pangani_wpc/``)
 above 1.0 GHz, up to 1.1 GHz   release 1.2, the grade (``build/pangani_wpc_1100/``)
 =============================  ==========================================
 
-The grade's figures below are those of its run release-g7, built from the
-current RTL, whose ``--record`` run gave ``SIGNOFF PASS pangani_wpc_1100:
+The grade's figures below are those of its run release-g7, of release
+1.2, whose ``--record`` run gave ``SIGNOFF PASS pangani_wpc_1100:
 28 passed`` with every project script passing, and whose run under the
 release bars gave ``SIGNOFF PASS pangani_wpc_1100: 29 passed`` (the
 README, sections "Status" and "Releases"). Its functional constraints differ from the 1.0 GHz

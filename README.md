@@ -16,8 +16,7 @@ from the same scripts with `GRADE=1100` (section "The 1.1 GHz grade").
 
 ![Cells by unit](runs/pangani_wpc_units.png)
 
-The pictures are of release-8, the 1.0 GHz block built from the current
-RTL, drawn by the commands of `make pictures` (flow/pictures.tcl and
+The pictures are of release-8, the 1.0 GHz block of release 1.2, drawn by the commands of `make pictures` (flow/pictures.tcl and
 flow/pictures.py) on its final database: the routed block with its signal
 wires by layer and the clock nets on top, and every cell in the colour of
 its unit.
@@ -32,7 +31,7 @@ in [runs/](runs/README.rst).
 
 The table below gives each target of the specification against the
 measured figure, with the run that measured it. Both columns are release
-1.2 (section "Releases"), built from the current RTL: `release-8`, the
+1.2 (section "Releases"), built from the RTL of ce35ea3: `release-8`, the
 1.0 GHz block, and `release-g7`, the 1.1 GHz grade, each from a fresh
 clone with an empty build folder, with the sign-off command's figures
 (which its runs under the release bars repeated), the project's own
@@ -76,60 +75,48 @@ run signoff-2, at commit 0e408fe, on the build of route-2.
 
 ## Status
 
-The RTL of commit ce35ea3 repairs four faults of release 1.1 and every
-release before it, all at the resets and at a track start, which the
-interface specification and the integration notes allow a user to reach:
+The RTL of commit 479d1c4 mends three faults that release 1.2 has at the
+fabric end of the compute reset:
 
-- a second `TRACK_START` before the `ts_tlast` of a cut image forgot the
-  drop that the first had begun, and the retry aligned the rest of the old
-  image as its own;
-- a fabric reset with `cclk` stopped could set an old `ati_lost` again
-  when `cclk` restarted;
-- a `crst_n` pulse of a few `cclk` cycles with a slow `s_hclk` left
-  `STATUS.ready` low until the next, longer compute reset;
-- each domain used the asynchronous output of the other's reset
-  synchronizer as data, so a reset falling in a setup window could leave a
-  table command open for good or apply half a `SWITCH`.
+- a command whose acknowledge was crossing to the fabric domain when
+  `crst_n` fell could end without `STATUS.error`, so a refused
+  `TABLE_WRITE` read as done;
+- an underrun flag that rose soon after a compute reset (within about
+  17 ns of the rise of `crst_n` at 400 MHz) did not set
+  `IRQ_STATUS.underrun`;
+- the hold line of the command link, set asynchronously at the fall of
+  `crst_n`, reached the registers that answer an AHB transfer, so a fall
+  near an `s_hclk` edge could give an OKAY response to a `CMD` write that
+  was never posted.
 
-The RTL now keeps a drop through any later track start, sends losses by a
-handshake of their own, sets the hold line of the command link at the fall
-of `crst_n`, and takes the other domain's reset only from two clocked flops
-after its synchronizer (the plan, sections 5 and 6; the design review, C6
-to C9). The testbench has a check for each of the first three, each seen
-to fail on the RTL of release 1.1, and its `fabric_reset` run checks a
-fabric reset on both sides of the `SWITCH` boundary, which the repair
-moves (the interface specification, section 9.3). The integration notes,
-section 5, list the faults of each earlier release. The record is
-[runs/reset_repair.rst](runs/reset_repair.rst).
+A command now ends three `s_hclk` cycles after the fabric end first sees
+its acknowledge, with the request held, and a fall of `crst_n` before the
+first of those edges ends it with `STATUS.error`; the compute reset clears
+the underrun flags asynchronously and the fabric end counts a flag high
+after it as a rise; and the logic that answers a transfer takes the hold
+from a copy that the clocked reset level sets (the plan, sections 5 to 7;
+the interface specification, sections 7, 8 and 9.3; the design review, C10
+to C12). `STATUS.ready` can therefore read 1 for up to 3 `s_hclk` cycles
+after `crst_n` falls. The testbench checks the first two in its
+`compute_reset`, `abort` and `stream` runs, which fail on the RTL of
+4e69f3f. The third cannot be shown by a zero-delay simulation: the
+project's check `make check-reset-data` (in `make ci`) fails where a flop
+outside a reset's own clock domain, other than the first flop of a
+synchronizer, takes the output of a flop that the reset sets or clears
+asynchronously, and it fails on the RTL of 4e69f3f. The record is
+[runs/compute_reset_end.rst](runs/compute_reset_end.rst).
 
-Both blocks are built from this RTL in fresh clones with empty build
-folders and judged by the sign-off command:
+Both blocks are being built again from this RTL in fresh clones
+(release-9, the 1.0 GHz block, and release-g8, the grade;
+[runs/compute_reset_end.rst](runs/compute_reset_end.rst), section 5).
+Until their sign-off runs are recorded, the targets table, the pictures
+and the figures of the integration notes are those of release 1.2, built
+from the RTL before this mend, whose views carry the three faults above.
 
-- the 1.0 GHz block, run release-8: `make signoff THREADS=8
-  SIGNOFF_ARGS=--record` gave `SIGNOFF PASS pangani_wpc: 28 passed`, with
-  every own script and the four-state reset check passing, and the sign-off
-  command under the release bars (`signoff run signoff/pangani_wpc.toml
-  --release`, on the same build at commit 615e31e) gave `SIGNOFF PASS
-  pangani_wpc: 29 passed`;
-- the 1.1 GHz grade, run release-g7: `make signoff GRADE=1100 THREADS=8
-  SIGNOFF_ARGS=--record` gave `SIGNOFF PASS pangani_wpc_1100: 28 passed`,
-  with every own script, the reset check and the pin order comparison
-  passing, and the sign-off command under the release bars
-  (`signoff run signoff/pangani_wpc_1100.toml --release`, on the same
-  build at commit 47fa14b) gave `SIGNOFF PASS pangani_wpc_1100: 29
-  passed`.
-
-Both runs began at ce35ea3. Their clones were moved during the runs to
-8257001, which changes the ECO stage (hold repaired to 10 ps in both
-blocks) and no earlier stage, and then to 50b3a1a, whose further changes
-are the testbench, documents, the sign-off configuration's reasons and one
-RTL comment, with which synthesis gives the same netlist byte for byte. The
-release runs were the sign-off command alone on the builds of the record
-runs, whose own scripts had passed, because `make signoff` would first
-synthesize the RTL again for the changed comment. The ECO stage now
-repairs hold to 10 ps in both blocks (release-7 repaired the 1.0 GHz block
-to 20 ps to bring release-6's 53.33% into the utilization band).
-runs/signoff.csv holds both blocks' figures from the `--record` runs.
+Release 1.2 (commit 47fa14b) was built from the RTL of ce35ea3, which
+repaired four faults of release 1.1 at the resets and at a track start
+([runs/reset_repair.rst](runs/reset_repair.rst)); the integration notes,
+section 5, list the faults of every release.
 
 Open, or thinner than the targets:
 
@@ -174,8 +161,9 @@ Open, or thinner than the targets:
 
 The testbench (tb/pangani_wpc_tb.sv, with the reference model in
 model/wpc_ref_model.sv) has twelve runs, all passing on the RTL of this
-commit (`signoff run --only bench,mutants,coverage`, 16 of 16 bench items,
-97.0% of lines and 96.0% of branches). Two drawn mutants survive, each
+commit (`signoff run --only bench,mutants,coverage` at 227044d with the
+bench of 9f833eb, 16 of 16 bench items, 97.1% of lines and 96.1% of
+branches; the grade's bench also 16 of 16). Two drawn mutants survive, each
 checked by a directed probe and left because the specification does not
 define what it changes: a `WEIGHT_READ` wait two cycles shorter with the
 same result (`wpc_command.sv`, `wait_count[1]`), and `rdata_q` loaded in
@@ -270,9 +258,11 @@ release-g6, and runs/reset_repair.rst those of release-g7.
 
 The RTL was frozen at commit 2b9c760 ("Keep the shadow weights across a
 fabric reset and apply a SWITCH whole"). It has changed since for the
-command link's hold line (release 1.1) and for the reset repair of commit
-ce35ea3, each for a failing test recorded in [runs/](runs/README.rst), and
-for one comment (eb769ed), with which synthesis gives the same netlist.
+command link's hold line (release 1.1), for the reset repair of commit
+ce35ea3 and for the mend of the compute reset at the fabric end of commit
+479d1c4, each for a failing test or check recorded in
+[runs/](runs/README.rst), and for one comment (eb769ed), with which
+synthesis gives the same netlist.
 An RTL change needs a reason from a report, a review or a failing test,
 recorded in runs/ with the change.
 
