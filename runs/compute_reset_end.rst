@@ -160,6 +160,8 @@ release-9 detailed route     +31.9      +17.5      +46.2       +7.8/+11.6   53.9
 release-g8 clock tree        -6.1       +6.2       +49.1       +0.8/+13.8   54.0
 release-g8 global route      -7.6       +15.1      +48.8       +14.6/+4.4   54.3
 release-g8 detailed route    -3.9       +15.7      +50.2       +9.9/+4.3    54.3
+release-9 ECO                +33.1      +17.3      +12.6       +10.2/+9.2   53.9
+release-g8 ECO               +2.4       +15.4      +53.7       +10.8/+10.1  54.3
 ===========================  =========  =========  ==========  ===========  =====
 
 The grade's worst ``cclk`` paths from the clock tree stage on are the
@@ -170,4 +172,17 @@ global route. After detailed route one endpoint is left at -3.9 ps::
     -3.9   -213.3    275.5     4  ts_tdata[11] -> u_track.u_fetch.stream_data[11]$_DFF_P_/D
 
 The ECO stage repairs setup to a margin of 0 and hold to 10 ps on the
-routed parasitics before its full reroute.
+routed parasitics before its full reroute. In release-9 it found no setup
+miss and 9 hold endpoints, and inserted 1 hold buffer (150 nets touched);
+in release-g8 it took the stream input to +0.9 ps by one threshold swap and
+inserted 3 hold buffers (108 nets touched). Both reroutes ended with 0
+router violations. The full reroute moves hold by a few ps, which left
+``hclk`` of release-9 at +9.2 ps at FF, under the 10 ps margin and above
+the sign-off limit, and took the grade's ``cclk`` setup to +2.4 ps.
+
+The finishing stage of release-9, at 4 threads beside release-g8's ECO
+reroute (20 GB), was killed by the out-of-memory killer (``make: ***
+[flow/backend.mk:51: build/pangani_wpc/6_final.odb] Error 137``). Both
+finishing stages then ran one after the other, at 8 threads, once the
+grade's ECO stage had ended, and the two sign-off runs after them side by
+side.

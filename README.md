@@ -120,6 +120,19 @@ section 5, list the faults of every release.
 
 Open, or thinner than the targets:
 
+- A command is open for the compute reset until its decision edge, two
+  `s_hclk` cycles before `STATUS.busy` falls. A fall of `crst_n` in those
+  two cycles leaves the command's own outcome although `STATUS.busy`
+  still reads 1 (the interface specification, section 9.3), because the
+  fabric end sees the fall only through its two-flop reset level.
+- The check `reset_data` reads the RTL through Yosys, not the final
+  netlist, so logic that the flow adds (scan multiplexers, buffers) is not
+  in it, and it takes every output of an arithmetic cell to depend on
+  every input, so it can report a path that does not exist but not miss
+  one. The test bypass of the reset synchronizers is in the RTL and is
+  traced.
+- The two underrun flags, cleared asynchronously, are outside the scan
+  chains, with the reset synchronizers' stages and the hold line.
 - The IR report of release 1.0 read 18.7 mV (VDD) and 19.5 mV (VSS),
   because its solver session, with the timing libraries loaded, added
   PDNSim's own power estimate to the power set for each instance and so
