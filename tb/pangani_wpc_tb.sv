@@ -2815,9 +2815,13 @@ module pangani_wpc_tb;
       end
       CUT_READ: begin
         int other;
-        bank  = 1'($urandom);
+        // Both entries are written first, because a gate-level run starts
+        // the SRAMs with unknown contents. The inactive bank takes a write
+        // with LMS on.
+        bank  = !model.bank;
         other = (entry + 1 + $urandom_range(125)) % 128;
-        if (model.table_read(bank, other) == model.table_read(bank, entry)) table_write(bank, other, new_table_word(bank, entry));
+        table_write(bank, entry, new_table_word(bank, entry));
+        table_write(bank, other, new_table_word(bank, entry));
         table_check(bank, other, $urandom_range(3));
         word = OP_TABLE_READ | (32'(bank) << 4) | (32'($urandom_range(3)) << 5) | (32'(entry) << 8);
       end
