@@ -2830,7 +2830,9 @@ module pangani_wpc_tb;
         word = OP_CONFIG;
       end
       default: begin
+        // written once first, so that its old value is known at gate level
         bank = !model.bank;
+        table_write(bank, entry, new_table_word(bank, entry));
         reg_write(REG_CMD_DATA, new_table_word(bank, entry));
         word = OP_TABLE_WRITE | (32'(bank) << 4) | (32'(entry) << 8);
       end
