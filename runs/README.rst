@@ -91,6 +91,10 @@ release-8   sign-off,         20     +34.4      +15.1     0          +9.9       
             record, ce35ea3
 release-g7  sign-off,         20     +4.2       +15.1     0          +7.2       0         0      7,303       reset_repair.rst
             record, 909 ps
+release-9   sign-off,         20     +33.1      +17.3     0          +9.8       0         0      7,195       compute_reset_end.rst
+            record, 479d1c4
+release-g8  sign-off,         20     +2.4       +15.4     0          +10.1      0         0      7,275       compute_reset_end.rst
+            record, 909 ps
 ==========  ================  =====  =========  ========  =========  =========  ========  =====  ==========  ===================
 
 The rows from grt-e1 on marked 909 ps are of the 1.1 GHz grade, with
@@ -116,6 +120,8 @@ passed the sign-off command under the release bars
 (runs/grade_1100.rst). release-8 and release-g7 are both blocks from the
 repaired reset RTL of ce35ea3, in fresh clones with empty build folders;
 their rows give the final stage report and the sign-off command's hold.
+release-9 and release-g8 are both blocks from the RTL of 479d1c4, which
+mends the compute reset at the fabric end, in the same way.
 
 The TNS of grt-1 is that of the path delay group, all of it on the request
 feedthroughs, whose bound missed the clock latency. place-1 used the plan's

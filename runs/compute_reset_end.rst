@@ -186,3 +186,77 @@ reroute (20 GB), was killed by the out-of-memory killer (``make: ***
 finishing stages then ran one after the other, at 8 threads, once the
 grade's ECO stage had ended, and the two sign-off runs after them side by
 side.
+
+6. Sign-off of both blocks
+==========================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in both clones, moved to
+2f4f522 (whose changes since 479d1c4 are the bench, documents, the sign-off
+configurations' reasons, the reset check and the Makefile, so every stage
+stood), passed every own script, the four-state reset check and the
+grade's pin order comparison. The sign-off command failed ``gatesim`` alone,
+on the gate-level ``abort`` runs of both blocks::
+
+    fail synth/test=abort: fails from seed1, seed2, seed3, ones: BENCH FAIL (20 errors), after: ERROR at 22752.167 ns: CMD_RESULT 9616a59c, expected 00000000; TABLE_READ of entry 21, crst_n low for 5.4 ns from 15.412 ns after the CMD write (decision edge at 15.0 ns), s_hclk 400.0 MHz, cclk period 1.000 n
+
+The ``TABLE_READ`` of the new completing-command check read an entry that
+the bench had never written, which the RTL's SRAM models start at 0 and a
+gate-level run with unknown contents. The check now writes both entries
+it reads first, in the inactive bank (c1545d9). The clones' own scripts
+gave::
+
+    PASS insertion_delay: latest sink cclk 305.6, hclk 287.7 ps at SS; cclk 243.4, hclk 217.0 ps at TT; cclk 209.9, hclk 179.9 ps at FF (limit 350.0 ps)
+    PASS feedthrough: SS: north 125.4, south 174.0, clock 109.3, match 16.1 ps; FF: north 78.6, south 102.7, clock 67.5, match 11.1 ps (limits 200.0 and 20.0 ps)
+    PASS slvt_share: 7.9% SLVT (4066 of 51641 standard cells), limit 25%
+    PASS utilization: 53.88% (target 54%, 53.5% to under 54.5%), core 205.20 x 101.52 um, aspect 2.02 (1.8 to 2.2)
+    PASS pins: 0 faults in 336 ports, 90 north twins, lane codes within 0.000 um of their inputs (limit 1.0)
+    PASS pair_abutment: 90 of 90 north pins meet their twins, worst AHB setup 766.3 ps at SS, hold 98.7 ps at SS, setup 1025.7 ps at FF, hold 41.9 ps at FF
+    PASS liberty_agreement: worst offset 8.7 ps at SS, 5.9 ps at TT, 4.7 ps at FF (limit 10.0 ps)
+    PASS scan_flush: 8 chains, 4391 flops, 1266 bits shifted through each
+    XCHECK PASS: every output is known after reset
+
+and for the grade::
+
+    PASS insertion_delay: latest sink cclk 323.7, hclk 271.2 ps at SS; cclk 256.4, hclk 207.1 ps at TT; cclk 219.4, hclk 172.3 ps at FF (limit 350.0 ps)
+    PASS feedthrough: SS: north 120.2, south 175.8, clock 106.7, match 13.5 ps; FF: north 73.4, south 102.2, clock 65.5, match 8.5 ps (limits 200.0 and 20.0 ps)
+    PASS slvt_share: 8.8% SLVT (4539 of 51740 standard cells), limit 25%
+    PASS utilization: 54.27% (target 54%, 53.5% to under 54.5%), core 205.20 x 101.52 um, aspect 2.02 (1.8 to 2.2)
+    PASS pins: 0 faults in 336 ports, 90 north twins, lane codes within 0.000 um of their inputs (limit 1.0)
+    PASS pair_abutment: 90 of 90 north pins meet their twins, worst AHB setup 626.1 ps at SS, hold 101.3 ps at SS, setup 953.0 ps at FF, hold 44.8 ps at FF
+    PASS liberty_agreement: worst offset 8.8 ps at SS, 5.8 ps at TT, 4.7 ps at FF (limit 10.0 ps)
+    PASS scan_flush: 8 chains, 4391 flops, 1266 bits shifted through each
+    XCHECK PASS: every output is known after reset
+    PASS same_pins: build/pangani_wpc_1100/views/pangani_wpc_pins.rpt equals runs/release_3_pins.rpt (336 ports, 209.520 x 105.840 um)
+
+The sign-off command's ``--record`` runs on the same builds at c1545d9,
+from the main checkout with its build folder pointed at the two builds,
+gave::
+
+    SIGNOFF PASS pangani_wpc_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL pangani_wpc (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+        fail synth/test=abort: fails from seed2, ones: BENCH FAIL (1 errors)
+    ERROR at 78062.167 ns: entry reads 06325720, neither its value 00000000 nor the data written fdf3468b; TABLE_WRITE to the inactive bank of entry 37, crst_n low for 5.4 ns from 2.236 ns after the CMD write (decision edge at 15.0 ns), s_hclk 400.0 MHz, cclk period 1.000 ns
+
+The ``TABLE_WRITE`` cut had the same fault as the read: the entry's old
+value was never written. The bench writes it once first since d35841b.
+The 1.0 GHz block is therefore not signed off in this record.
+
+The table below sets the figures beside release 1.2's.
+
+=============================  ===========  ===========  ===========  ===========
+Figure                         release-8    release-9    release-g7   release-g8
+=============================  ===========  ===========  ===========  ===========
+setup, sign-off (SS)           +15.1 ps     +10.7 ps     +3.1 ps      +1.7 ps
+hold, sign-off (FF)            +9.9 ps      +9.8 ps      +7.2 ps      +10.1 ps
+utilization                    53.88%       53.88%       54.40%       54.27%
+port skew of cclk              -            33.0 ps      40.6 ps      40.2 ps
+feedthrough match (SS)         18.1 ps      16.1 ps      15.1 ps      13.5 ps
+Liberty agreement (SS)         9.2 ps       8.7 ps       9.0 ps       8.8 ps
+power (TT, workload)           81.49 mW     80.90 mW     89.31 mW     88.52 mW
+IR drop, worst rail            1.78%        1.78%        1.95%        1.95%
+scan flops in chains           4,386        4,391        4,386        4,391
+=============================  ===========  ===========  ===========  ===========
+
+Not checked here: the runs under the release bars, the routed and unit
+pictures (``make pictures``), and the figures of the integration notes,
+which remain release 1.2's.

@@ -1,31 +1,31 @@
 name,figure,value
 pangani_wpc,bench_latency_cycles,6
 pangani_wpc,bench_throughput_gbps,4
-pangani_wpc,cell_area_um2,7194.54
+pangani_wpc,cell_area_um2,7195.43
 pangani_wpc,core_area_um2,20831.9
 pangani_wpc,die_area_um2,22175.6
-pangani_wpc,excepted_endpoints,10002
+pangani_wpc,excepted_endpoints,10016
 pangani_wpc,exceptions,14
-pangani_wpc,hold_slack_ns,0.00986
-pangani_wpc,max_delays_ns,27.6776
+pangani_wpc,hold_slack_ns,0.009805
+pangani_wpc,max_delays_ns,27.6858
 pangani_wpc,period_ns,1
-pangani_wpc,power_mw,81.4909
-pangani_wpc,setup_slack_ns,0.015118
-pangani_wpc,synth_cells,48643
-pangani_wpc,timed_endpoints,24448
-pangani_wpc,wire_length_um,363368
+pangani_wpc,power_mw,80.9033
+pangani_wpc,setup_slack_ns,0.010669
+pangani_wpc,synth_cells,48756
+pangani_wpc,timed_endpoints,24481
+pangani_wpc,wire_length_um,360643
 pangani_wpc_1100,bench_latency_cycles,6
 pangani_wpc_1100,bench_throughput_gbps,4.4
-pangani_wpc_1100,cell_area_um2,7303.49
+pangani_wpc_1100,cell_area_um2,7275.04
 pangani_wpc_1100,core_area_um2,20831.9
 pangani_wpc_1100,die_area_um2,22175.6
-pangani_wpc_1100,excepted_endpoints,11310
+pangani_wpc_1100,excepted_endpoints,11331
 pangani_wpc_1100,exceptions,15
-pangani_wpc_1100,hold_slack_ns,0.007159
-pangani_wpc_1100,max_delays_ns,28.6577
+pangani_wpc_1100,hold_slack_ns,0.010072
+pangani_wpc_1100,max_delays_ns,28.6634
 pangani_wpc_1100,period_ns,0.909
-pangani_wpc_1100,power_mw,89.313
-pangani_wpc_1100,setup_slack_ns,0.003079
-pangani_wpc_1100,synth_cells,48643
-pangani_wpc_1100,timed_endpoints,24448
-pangani_wpc_1100,wire_length_um,361420
+pangani_wpc_1100,power_mw,88.5219
+pangani_wpc_1100,setup_slack_ns,0.001684
+pangani_wpc_1100,synth_cells,48756
+pangani_wpc_1100,timed_endpoints,24481
+pangani_wpc_1100,wire_length_um,363579

@@ -16,7 +16,9 @@ from the same scripts with `GRADE=1100` (section "The 1.1 GHz grade").
 
 ![Cells by unit](runs/pangani_wpc_units.png)
 
-The pictures are of release-8, the 1.0 GHz block of release 1.2, drawn by the commands of `make pictures` (flow/pictures.tcl and
+The routed and unit pictures are of release-8, the 1.0 GHz block of
+release 1.2 (not redrawn for release-9, whose layout picture and IR maps
+are in runs/), drawn by the commands of `make pictures` (flow/pictures.tcl and
 flow/pictures.py) on its final database: the routed block with its signal
 wires by layer and the clock nets on top, and every cell in the colour of
 its unit.
@@ -30,44 +32,44 @@ in [runs/](runs/README.rst).
 ## Targets and results
 
 The table below gives each target of the specification against the
-measured figure, with the run that measured it. Both columns are release
-1.2 (section "Releases"), built from the RTL of ce35ea3: `release-8`, the
-1.0 GHz block, and `release-g7`, the 1.1 GHz grade, each from a fresh
-clone with an empty build folder, with the sign-off command's figures
-(which its runs under the release bars repeated), the project's own
-scripts for what that command does not measure, and the stage reports of
-the same build (the final stage, at SS). The grade's targets are the
-specification's except the compute clock (1.1 GHz), the throughput
-(4.4 Gb/s) and the SRAM power estimates. SRAM timing and power rest on the
-kit's typical-only fake views and are estimates. Release 1.1's figures
-(release-7 and release-g6, commit 89eac44) are in the history of this
-file and in [runs/grade_1100.rst](runs/grade_1100.rst).
+measured figure, with the run that measured it. Both columns are built
+from the current RTL (commit 479d1c4): `release-9`, the 1.0 GHz block, and
+`release-g8`, the 1.1 GHz grade, each from a fresh clone with an empty
+build folder, with the sign-off command's figures from its `--record` run
+at c1545d9 (section "Status"), the project's own scripts for what that
+command does not measure, and the stage reports of the same build (the
+final stage, at SS). The grade's targets are the specification's except
+the compute clock (1.1 GHz), the throughput (4.4 Gb/s) and the SRAM power
+estimates. SRAM timing and power rest on the kit's typical-only fake views
+and are estimates. Release 1.2's figures (release-8 and release-g7, commit
+47fa14b) are in the history of this file and in
+[runs/reset_repair.rst](runs/reset_repair.rst).
 
-| Target | Specification | 1.0 GHz block: release-8 | 1.1 GHz grade: release-g7 |
+| Target | Specification | 1.0 GHz block: release-9 | 1.1 GHz grade: release-g8 |
 |---|---|---|---|
 | throughput | 4.0 Gb/s (grade 4.4) | 4.000 Gb/s (bench) | 4.400 Gb/s (bench) |
 | latency, write data to code | constant, at most 7 cycles | 6 cycles, constant | 6 cycles, constant |
-| cells | about 50,000 (T 12 to 20) | 48,643 synthesized at T = 20, 51,579 placed and routed | 48,643 synthesized, 52,125 placed and routed |
-| compute clock, setup at SS | 1.0 GHz (grade 1.1 GHz), 30 ps uncertainty | +34.4 ps (stage report) | +4.2 ps (stage report) |
-| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +15.1 ps | +15.1 ps |
-| setup, functional and shift modes, SS to FF | met | +15.1 ps worst (sign-off) | +3.1 ps worst (sign-off) |
-| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +9.9 ps worst (sign-off, FF) | +7.2 ps worst (sign-off, FF) |
-| clock insertion delay | at most 350 ps | 305.8 ps cclk, 291.6 ps hclk, latest sink at SS (own script) | 288.2 ps cclk, 277.1 ps hclk at SS (own script) |
-| feedthrough | at most 200 ps each way | 176.1 ps worst (southward) at SS (own script) | 176.0 ps worst (southward) at SS (own script) |
-| clock-to-request match | within 20 ps at SS and FF | 18.1 ps at SS, 12.7 ps at FF (own script) | 15.1 ps at SS, 10.4 ps at FF (own script) |
-| SLVT share | at most 25% | 8.8% (own script) | 8.9% (own script) |
-| utilization | 54% | 53.88% (cells, taps and macros over the core; own script) | 54.40% (own script) |
+| cells | about 50,000 (T 12 to 20) | 48,756 synthesized at T = 20, 51,641 placed and routed | 48,756 synthesized, 51,740 placed and routed |
+| compute clock, setup at SS | 1.0 GHz (grade 1.1 GHz), 30 ps uncertainty | +33.1 ps (stage report) | +2.4 ps (stage report) |
+| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +17.3 ps | +15.4 ps |
+| setup, functional and shift modes, SS to FF | met | +10.7 ps worst (sign-off) | +1.7 ps worst (sign-off) |
+| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +9.8 ps worst (sign-off, FF) | +10.1 ps worst (sign-off, FF) |
+| clock insertion delay | at most 350 ps | 305.6 ps cclk, 287.7 ps hclk, latest sink at SS (own script) | 323.7 ps cclk, 271.2 ps hclk at SS (own script) |
+| feedthrough | at most 200 ps each way | 174.0 ps worst (southward) at SS (own script) | 175.8 ps worst (southward) at SS (own script) |
+| clock-to-request match | within 20 ps at SS and FF | 16.1 ps at SS, 11.1 ps at FF (own script) | 13.5 ps at SS, 8.5 ps at FF (own script) |
+| SLVT share | at most 25% | 7.9% (own script) | 8.8% (own script) |
+| utilization | 54% | 53.88% (cells, taps and macros over the core; own script) | 54.27% (own script) |
 | die area (goal at RTL freeze) | at most 22,200 um2 | 22,175.6 um2 | 22,175.6 um2 |
 | outline | about 2:1, long side east-west | die 209.52 x 105.84 um, core 205.2 x 101.52 um (2.02) | the same die and core |
-| static IR drop | at most 2% per rail | 1.78% (VSS), 1.70% (VDD); estimate: SRAM power from the specification's figures | 1.95% (VSS), 1.87% (VDD); estimate: SRAM power 4.4 and 3.3 mW a macro added |
-| power, sustained workload at TT | - | 81.5 mW, of which 61.3 mW SRAM estimates | 89.3 mW, of which 67.3 mW SRAM estimates |
+| static IR drop | at most 2% per rail | 1.78% worst (sign-off); the view's report 1.74% (VSS), 1.67% (VDD); estimate: SRAM power from the specification's figures | 1.95% worst (sign-off); the view's report 1.91% (VSS), 1.86% (VDD); estimate: SRAM power 4.4 and 3.3 mW a macro added |
+| power, sustained workload at TT | - | 80.9 mW, of which 61.3 mW SRAM estimates | 88.5 mW, of which 67.4 mW SRAM estimates |
 | routing | signals M1-M7, power M8-M9 | 0 router and 0 judged DRC violations, signals on M2-M7 | 0 router and 0 judged DRC violations |
 | pins | sides, layers, north twins aligned | 0 faults in 336 ports, 90 twins (own script) | 0 faults in 336 ports, 90 twins; pin order equals release 1.0.1's |
-| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +645.1 ps, hold +35.3 ps worst (own script) | 90 of 90 pins meet; setup +733.9 ps, hold +40.2 ps worst |
-| scan | chains by clock, at most 1,000 flops | 8 chains, 4,386 flops flushed (own script) | 8 chains, 4,386 flops flushed |
-| Liberty agreement | within 10 ps at SS, TT and FF | 9.2 ps at SS, 5.7 ps at TT, 4.7 ps at FF, worst offset (own script) | 9.0 ps at SS, 5.8 ps at TT, 4.4 ps at FF |
+| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +766.3 ps, hold +41.9 ps worst (own script) | 90 of 90 pins meet; setup +626.1 ps, hold +44.8 ps worst |
+| scan | chains by clock, at most 1,000 flops | 8 chains, 4,391 flops flushed (own script) | 8 chains, 4,391 flops flushed |
+| Liberty agreement | within 10 ps at SS, TT and FF | 8.7 ps at SS, 5.9 ps at TT, 4.7 ps at FF, worst offset (own script) | 8.8 ps at SS, 5.8 ps at TT, 4.7 ps at FF |
 | reset | no control output unknown after reset | none unknown (own script) | none unknown |
-| coverage | at least 90% of lines and branches | 97.0% of lines, 96.0% of branches | 97.0% of lines, 96.0% of branches |
+| coverage | at least 90% of lines and branches | 97.1% of lines, 96.1% of branches | 97.1% of lines, 96.1% of branches |
 
 The figures of the first outline (die 211.68 x 108.00 um, 52.3%), which
 missed the die area goal, are in [runs/signoff.rst](runs/signoff.rst):
@@ -106,12 +108,24 @@ synchronizer, takes the output of a flop that the reset sets or clears
 asynchronously, and it fails on the RTL of 4e69f3f. The record is
 [runs/compute_reset_end.rst](runs/compute_reset_end.rst).
 
-Both blocks are being built again from this RTL in fresh clones
-(release-9, the 1.0 GHz block, and release-g8, the grade;
-[runs/compute_reset_end.rst](runs/compute_reset_end.rst), section 5).
-Until their sign-off runs are recorded, the targets table, the pictures
-and the figures of the integration notes are those of release 1.2, built
-from the RTL before this mend, whose views carry the three faults above.
+Both blocks are built from this RTL in fresh clones of 479d1c4 with empty
+build folders (release-9, the 1.0 GHz block, and release-g8, the grade;
+[runs/compute_reset_end.rst](runs/compute_reset_end.rst), section 5). Their
+`make signoff THREADS=8 SIGNOFF_ARGS=--record`, run in the clones at
+2f4f522, passed every own script, the four-state reset check and the
+grade's pin order comparison, and the sign-off command failed only
+`gatesim`, on the `abort` run, whose new check read a table entry that the
+bench had never written (a gate-level run starts the SRAMs with unknown
+contents). With the bench mended (c1545d9), `signoff run --record` on the
+same builds gave `SIGNOFF PASS pangani_wpc_1100: 28 passed` for the grade
+and `SIGNOFF FAIL pangani_wpc (not signed off): 27 passed; failed:
+gatesim` for the 1.0 GHz block, whose gate-level `abort` run with seed 2
+and all-ones read a second unwritten entry (in the `TABLE_WRITE` cut), so
+the 1.0 GHz block is not signed off. The bench writes that entry first
+since d35841b (RTL bench 16 of 16); the gate-level runs with it on release-9's netlists had not ended when this was written. The grade's setup is +1.7 ps in the
+sign-off command, at the stream inputs (`ts_tdata` into
+`u_track.u_fetch.stream_data`), and its port skew of `cclk` 40.2 of the
+45.45 ps it allows.
 
 Release 1.2 (commit 47fa14b) was built from the RTL of ce35ea3, which
 repaired four faults of release 1.1 at the resets and at a track start
@@ -142,11 +156,13 @@ Open, or thinner than the targets:
   sign-off command's 12.0 and 12.4 mV
   ([runs/release_2.rst](runs/release_2.rst)). Release 1.0's views should
   not be used for IR.
-- The grade's setup is +3.1 ps at SS in the sign-off command (release-g7,
-  +4.2 ps of `cclk` in the stage report), and its utilization 54.40%, at
-  the top of the band; the 1.0 GHz block's clock-to-request match is
-  18.1 of its 20 ps and its Liberty agreement 9.2 of its 10 ps
-  (release-8). The cause of the Liberty offset was not examined.
+- The grade's setup is +1.7 ps at SS in the sign-off command (release-g8,
+  +2.4 ps of `cclk` in the stage report), on the stream inputs, which the
+  ECO stage brought from -3.9 ps after detailed route by one threshold
+  swap; its utilization is 54.27% and its port skew of `cclk` 40.2 of
+  45.45 ps. The 1.0 GHz block's clock-to-request match is 16.1 of its
+  20 ps and its Liberty agreement 8.7 of its 10 ps (release-9). The cause
+  of the Liberty offset was not examined.
 - The feedthrough match is held by sizing after the route: the chains are
   built alike, but the detailed route can lengthen one wire of a chain,
   and the ECO stage makes up for it with a stronger middle stage. A chain
@@ -324,6 +340,12 @@ database into `build/pangani_wpc/views/`. The integration notes, section
 | `MANIFEST` | - | every view with its corner or mode and checksum |
 
 ## Releases
+
+No release is made from the current RTL yet. release-g8 is signed off by
+its `--record` run and release-9 is not (section "Status"), and neither
+has had its run under the release bars. Release 1.2's views carry the
+three faults of the Status section, which the integration notes, section
+5, list, and remain the last released hand-off set.
 
 Release 1.2 is commit 47fa14b, with both blocks built from the RTL of
 ce35ea3, which repairs the four faults of the Status section. Its runs are
