@@ -239,7 +239,11 @@ gave::
 
 The ``TABLE_WRITE`` cut had the same fault as the read: the entry's old
 value was never written. The bench writes it once first since d35841b.
-The 1.0 GHz block is therefore not signed off in this record.
+The 1.0 GHz block is therefore not signed off in this record. With the
+bench of d35841b, ``signoff run --only lock,design,bench,gatesim`` on the
+same builds gave ``PASS  gatesim      24 of 24 items passed`` for both
+blocks (bench 16 of 16 each); the 1.0 GHz block's whole ``--record`` run
+was not repeated.
 
 The table below sets the figures beside release 1.2's.
 

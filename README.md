@@ -122,7 +122,7 @@ and `SIGNOFF FAIL pangani_wpc (not signed off): 27 passed; failed:
 gatesim` for the 1.0 GHz block, whose gate-level `abort` run with seed 2
 and all-ones read a second unwritten entry (in the `TABLE_WRITE` cut), so
 the 1.0 GHz block is not signed off. The bench writes that entry first
-since d35841b (RTL bench 16 of 16); the gate-level runs with it on release-9's netlists had not ended when this was written. The grade's setup is +1.7 ps in the
+since d35841b (RTL bench 16 of 16); with it, `signoff run --only lock,design,bench,gatesim` gave gatesim 24 of 24 on both blocks' netlists, but the 1.0 GHz block's whole `--record` run has not been repeated. The grade's setup is +1.7 ps in the
 sign-off command, at the stream inputs (`ts_tdata` into
 `u_track.u_fetch.stream_data`), and its port skew of `cclk` 40.2 of the
 45.45 ps it allows.
