@@ -348,9 +348,6 @@ module wpc_ahb #(
   logic        hold_h;
   logic        req_waiting;
   logic        status_error;
-  logic        closing;
-  logic [1:0]  close_count;
-  logic        close_done;
   logic [31:0] result_q;
   logic        result_take;
 
@@ -401,32 +398,24 @@ module wpc_ahb #(
 
   assign status_ready = crst_level_n & !hold_h & armed_sync & !busy;
 
-  // A command ends three hclk edges after this end first sees the
-  // acknowledge. A fall of crst_n before the first of those edges reaches
-  // crst_level_n by the third and ends the command with STATUS.error, so
-  // every command open when crst_n falls ends with the error, whatever the
-  // clock ratio and phase and with cclk stopped. The request stays high
-  // until the end, so that the compute end holds cmd_error and cmd_result,
-  // which its reset does not clear, and the end takes them from a full
-  // cycle after the reset boundary: never a value that the reset changed.
-  // A command posted while the previous acknowledge is still falling waits
-  // for it before raising the request, so that firmware polling busy alone
-  // is never refused.
-  assign close_done = closing & (close_count == 2'd2);
-
+  // A command ends at the first hclk edge at which this end sees the
+  // acknowledge. The compute end holds cmd_error and cmd_result while the
+  // request is high, and its reset clears neither, so a sampled acknowledge
+  // carries the command's own outcome. A command not done when crst_n falls
+  // sends no acknowledge, and crst_level_n, which has priority at every
+  // edge, ends it with STATUS.error. A command posted while the previous
+  // acknowledge is still falling waits for it before raising the request,
+  // so that firmware polling busy alone is never refused.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       cmd_req      <= 1'b0;
       req_waiting  <= 1'b0;
       busy         <= 1'b0;
       status_error <= 1'b0;
-      closing      <= 1'b0;
-      close_count  <= 2'd0;
     end else if (!crst_level_n) begin
       cmd_req     <= 1'b0;
       req_waiting <= 1'b0;
       busy        <= 1'b0;
-      closing     <= 1'b0;
       if (busy | cmd_post) begin
         status_error <= 1'b1;
       end
@@ -440,21 +429,15 @@ module wpc_ahb #(
         cmd_req     <= 1'b1;
         req_waiting <= 1'b0;
       end
-    end else if (close_done) begin
+    end else if (cmd_req & ack_sync) begin
       cmd_req      <= 1'b0;
       busy         <= 1'b0;
-      closing      <= 1'b0;
       status_error <= cmd_error;
-    end else if (closing) begin
-      close_count <= close_count + 2'd1;
-    end else if (cmd_req & ack_sync) begin
-      closing     <= 1'b1;
-      close_count <= 2'd0;
     end
   end
 
   // Only the read commands change CMD_RESULT.
-  assign result_take = crst_level_n & close_done
+  assign result_take = crst_level_n & cmd_req & ack_sync
                      & ((cmd_word[3:0] == OP_TABLE_READ) | (cmd_word[3:0] == OP_WEIGHT_READ));
 
   always_ff @(posedge hclk) begin
