@@ -240,7 +240,9 @@ be late. When a write or verify word needs an image word that has not been
 taken in time, ``STATUS.underrun1`` or ``STATUS.underrun2`` is set and
 ``IRQ_STATUS.underrun`` is set. The codes and ATI terms of that track are
 not defined from that word until the next ``TRACK_START``, which clears the
-two status flags.
+two status flags. LMS updates from that word on leave the coefficients of
+the entries they reach and the shift weights undefined until they are
+written again.
 
 5.4 Track start
 ---------------
@@ -437,7 +439,8 @@ done there. The command is decided at the ``s_hclk`` edge 2 cycles before
 ``CMD_RESULT`` take their new values with the fall of ``STATUS.busy``. A write to ``CMD``, ``CMD_DATA``, ``CTRL``, ``OFFSET`` or a
 shadow weight while ``STATUS.busy`` is high, and a write to ``CMD`` while
 ``STATUS.ready`` is low, gets an ERROR response and changes nothing. A
-command with an unknown opcode completes at once with ``STATUS.error``.
+command with an unknown opcode is done as soon as it reaches the compute
+domain, and ends with ``STATUS.error``.
 ``STATUS.error`` is cleared by the next command that is accepted.
 
 ``CMD`` holds the opcode in bits [3:0] and the fields below.
