@@ -150,12 +150,12 @@ C9    Plan change. The asynchronous output of each  serious   Each domain takes 
       window could reach registers in different               set only the hold line.                       repair, since a zero-delay
       cycles: a table command left open for good,                                                           simulation cannot place a reset
       or half a ``SWITCH`` applied.                                                                         in a setup window
-C10   Plan change. The fabric end saw the compute   serious   A command ends three ``hclk`` edges after     ``test=compute_reset``
-      reset two ``hclk`` edges after the compute              the acknowledge is first seen, and the
-      end had cleared its acknowledge and error               request is held until then. A fall of
-      flag, so a command acknowledged as                      ``crst_n`` before the first of them ends it
-      ``crst_n`` fell ended without                           with ``STATUS.error``. The error flag and
-      ``STATUS.error`` and a refused                          result are not cleared by the compute reset.
+C10   Plan change. The fabric end saw the compute   serious   The error flag and result are not cleared     ``test=compute_reset``
+      reset two ``hclk`` edges after the compute              by the compute reset and hold while the
+      end had cleared its acknowledge and error               request is high. A command ends at the
+      flag, so a command acknowledged as                      first ``hclk`` edge that sees the
+      ``crst_n`` fell ended without                           acknowledge, and the reset level ends one
+      ``STATUS.error`` and a refused                          that sends none with ``STATUS.error``.
       ``TABLE_WRITE`` read as done.
 C11   Plan change. The underrun detectors waited    serious   The compute reset clears the flags            ``test=compute_reset``
       for the compute reset level to settle while             asynchronously, and the fabric end clears

@@ -209,8 +209,9 @@ edge, through a clocked level, and holds the command link from the fall of
 ``crst_n`` by a line that goes only to the compute end, so it has no least
 width of ``crst_n`` and no limit on the ratio of the two clocks (the plan,
 sections 5 and 6). Compared with release 1.2, ``STATUS.ready`` can read 1
-for up to 3 ``s_hclk`` cycles after ``crst_n`` falls, and a command ends 3
-``s_hclk`` cycles later (the interface specification, sections 8 and 9.3).
+for up to 3 ``s_hclk`` cycles after ``crst_n`` falls (the interface
+specification, section 9.3). A command ends as it did in release 1.2, at
+the first ``s_hclk`` edge at which the fabric domain sees its acknowledge.
 
 5.1 Clock insertion delay
 -------------------------

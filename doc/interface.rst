@@ -433,7 +433,7 @@ first ``s_hclk`` edge at which ``s_hresetn`` is high.
 A write to ``CMD`` posts a command to the compute domain. ``STATUS.busy``
 is high from the write until the command is done. The command reaches the
 compute domain within 4 ``hclk`` and 4 ``cclk`` cycles after the write, and
-``STATUS.busy`` falls within 7 ``hclk`` and 4 ``cclk`` cycles after it is
+``STATUS.busy`` falls within 4 ``hclk`` and 4 ``cclk`` cycles after it is
 done there. The command is decided at the ``s_hclk`` edge 2 cycles before
 ``STATUS.busy`` falls (the decision edge), and ``STATUS.error`` and
 ``CMD_RESULT`` take their new values with the fall of ``STATUS.busy``. A write to ``CMD``, ``CMD_DATA``, ``CTRL``, ``OFFSET`` or a

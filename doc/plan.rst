@@ -302,13 +302,14 @@ use a copy of the hold that the reset level sets, so the logic that
 answers a transfer takes the compute reset only at an ``hclk`` edge, up to
 three cycles after the fall of ``crst_n``.
 
-A command ends three ``hclk`` cycles after the fabric end first sees its
-acknowledge, and the request stays high until then, so the compute end
-holds the result and the error flag, which its reset does not clear. A
-fall of ``crst_n`` before the first of those edges reaches the reset level
-in time and ends the command with ``STATUS.error``. A later fall leaves the
-command's own outcome, which the fabric end takes a full cycle after that
-boundary, so it never takes a value that the reset has changed.
+A command ends at the first ``hclk`` edge at which the fabric end sees its
+acknowledge. The compute end holds the result and the error flag while the
+request is high, and its reset clears neither, so a sampled acknowledge
+carries the command's own outcome. A command that is not done when
+``crst_n`` falls sends no acknowledge, and the reset level, which has
+priority at every edge, ends it with ``STATUS.error``. Because the level is
+two flops deep, the command is decided 2 cycles before ``STATUS.busy``
+falls.
 
 Toggle handshakes were planned first and were dropped for two cases. A
 toggle pair keeps its state in the difference between two flops in two

@@ -130,7 +130,7 @@ reason = "held in the fabric domain while a command is open and taken in the com
 [[crossing]]
 scheme = "qualified"
 from   = ["u_command.cmd_error", "u_command.cmd_result"]
-reason = "held in the compute domain while the request is high and not cleared by the compute reset; the fabric domain takes them three hclk edges after it first sees the synchronized acknowledge, when the command ends"
+reason = "held in the compute domain while the request is high and not cleared by the compute reset; the fabric domain takes them at the first hclk edge at which it sees the synchronized acknowledge, when the command ends"
 
 [[crossing]]
 scheme = "qualified"

@@ -91,9 +91,10 @@ fabric end of the compute reset:
   near an `s_hclk` edge could give an OKAY response to a `CMD` write that
   was never posted.
 
-A command now ends three `s_hclk` cycles after the fabric end first sees
-its acknowledge, with the request held, and a fall of `crst_n` before the
-first of those edges ends it with `STATUS.error`; the compute reset clears
+The compute end now holds its error flag and result while the request is
+high and its reset clears neither, and a command not done when `crst_n`
+falls is ended with `STATUS.error` by the fabric end's reset level; the
+compute reset clears
 the underrun flags asynchronously and the fabric end counts a flag high
 after it as a rise; and the logic that answers a transfer takes the hold
 from a copy that the clocked reset level sets (the plan, sections 5 to 7;
