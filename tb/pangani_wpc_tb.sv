@@ -263,7 +263,12 @@ module pangani_wpc_tb;
     cclk_rise_at = $realtime;
   end
 
-  always @(posedge s_hclk) hclk_edges++;
+  realtime hclk_rise_at [128];
+
+  always @(posedge s_hclk) begin
+    hclk_edges++;
+    hclk_rise_at[hclk_edges % 128] = $realtime;
+  end
 
   always @(posedge crst_n) crst_rise_edge = edge_count;
   always @(negedge crst_n) begin
@@ -1933,6 +1938,137 @@ module pangani_wpc_tb;
     wait_cmd();
   endtask
 
+  localparam real BUSY_HCLK_PERIOD = 10.0;
+  localparam int  BUSY_FALL_HCLK   = 4;
+  localparam int  BUSY_FALL_CCLK   = 4;
+  localparam int  BUSY_READS       = 12;
+
+  // Edge 1 of the next valid word with wr_sos takes it into the port
+  // registers. A SWITCH with its commit flag loads the weights at edge 3.
+  task automatic await_switch_word(output realtime start, output realtime done);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge cclk);
+      waited++;
+    end while (!(wr_valid === 1'b1 && wr_sos === 1'b1) && waited < 1000);
+    if (waited >= 1000) fail("stimulus: no wr_sos word for the SWITCH");
+    start = $realtime - cclk_period;
+    repeat (2) @(posedge cclk);
+    done = $realtime;
+  endtask
+
+  // One SWITCH with a commit and back-to-back STATUS reads across its
+  // wr_sos word. A read takes STATUS at the s_hclk edge before its data
+  // phase ends. Parity 1 starts the reads one s_hclk cycle later, so two
+  // trials read at every edge, and the instance above is kept from
+  // stalling the bus to hold that order. The gap puts edge 3 near the
+  // middle of an s_hclk cycle, so both trials see the acknowledge at the
+  // same edge.
+  task automatic busy_after_switch(int parity, inout realtime latest);
+    realtime written;
+    realtime start;
+    realtime done;
+    realtime bound;
+    realtime last_busy;
+    realtime first_idle;
+    bit      seen_busy;
+    bit      fallen;
+    int      gap;
+    int      aligned;
+
+    post_switch(1, 0, 0);
+    north_quiet = 1;
+    hcycles(6);
+    written = hclk_rise_at[last_end_edge % 128];
+
+    next_hclk_edge();
+    aligned = hclk_edges;
+    gap     = int'(4.5 * hclk_period / cclk_period - 3.0);
+    push_gap(gap);
+    push_sector(16, DATA_RANDOM, 0, 0);
+    transfers.delete();
+    for (int i = 0; i < BUSY_READS; i++) transfers.push_back(make_transfer(0, REG_STATUS, 0, 3'd2));
+    fork
+      await_switch_word(start, done);
+      begin
+        if (parity) next_hclk_edge();
+        ahb_pipeline();
+      end
+    join
+    north_quiet = 0;
+
+    if (transfers[0].end_edge - 1 - aligned != 2 + parity) begin
+      fail($sformatf("stimulus: first STATUS read after a SWITCH taken %0d s_hclk edges after the reads were queued, not %0d",
+                     transfers[0].end_edge - 1 - aligned, 2 + parity));
+    end
+    if (verbose) note($sformatf("SWITCH write ends at %0.3f ns, wr_sos word from %0.3f ns, edge 3 at %0.3f ns",
+                                written, start, done));
+    if (start - written < hclk_period + 6.0 * cclk_period) begin
+      fail($sformatf("stimulus: wr_sos word %0.1f ns after the SWITCH write", start - written));
+    end
+
+    // reads against the applying edge
+    bound      = BUSY_FALL_HCLK * hclk_period + BUSY_FALL_CCLK * cclk_period;
+    last_busy  = -NEVER;
+    first_idle = NEVER;
+    seen_busy  = 0;
+    fallen     = 0;
+    foreach (transfers[i]) begin
+      logic [2:0] flags;
+      realtime    sample;
+      flags  = transfers[i].rdata[2:0];
+      sample = hclk_rise_at[(transfers[i].end_edge - 1) % 128] - done;
+      if (verbose) note($sformatf("STATUS %h taken %0.1f ns after edge 3", transfers[i].rdata, sample));
+      if (transfers[i].resp !== 1'b0) fail("STATUS read after a SWITCH: ERROR response");
+      if (flags !== 3'b001 && flags !== 3'b100) begin
+        fail($sformatf("STATUS %h %0.1f ns after the SWITCH applied, expected busy or ready alone",
+                       transfers[i].rdata, sample));
+      end
+      if (flags[0] !== 1'b0) begin
+        if (fallen) fail($sformatf("STATUS.busy high again %0.1f ns after the SWITCH applied", sample));
+        if (sample > bound) begin
+          fail($sformatf("STATUS.busy high %0.1f ns after the SWITCH applied at edge 3 of its wr_sos word, bound %0.1f ns",
+                         sample, bound));
+        end
+        if (sample <= 0.0 && flags === 3'b001) seen_busy = 1;
+        last_busy = sample;
+      end else begin
+        if (sample <= 0.0) fail($sformatf("STATUS.busy low %0.1f ns before the SWITCH applied", -sample));
+        if (!fallen) first_idle = sample;
+        fallen = 1;
+      end
+    end
+    if (!seen_busy) fail("stimulus: no STATUS read showed the SWITCH busy before it applied");
+    if (!fallen) begin
+      fail($sformatf("STATUS.busy never fell within %0.1f ns of the SWITCH applying",
+                     hclk_rise_at[(transfers[BUSY_READS - 1].end_edge - 1) % 128] - done));
+    end else begin
+      note($sformatf("SWITCH at parity %0d: busy last read high %0.1f ns and first read low %0.1f ns after edge 3 of its wr_sos word",
+                     parity, last_busy, first_idle));
+    end
+    latest = later(latest, last_busy);
+
+    wait_cmd();
+    wait_words();
+  endtask
+
+  // STATUS.busy fall after a SWITCH, with s_hclk at 100 MHz and the block idle
+  task automatic switch_busy_fall();
+    realtime latest;
+    wait_words();
+    cycles(64);
+    set_hclk_period(BUSY_HCLK_PERIOD);
+    reg_check(REG_STATUS);
+    latest = -NEVER;
+    busy_after_switch(0, latest);
+    busy_after_switch(1, latest);
+    note($sformatf("s_hclk %0.1f MHz, cclk %0.3f ns: STATUS.busy last read high %0.1f ns after a SWITCH applied, bound %0.1f ns",
+                   1000.0 / hclk_period, cclk_period, latest,
+                   BUSY_FALL_HCLK * hclk_period + BUSY_FALL_CCLK * cclk_period));
+    set_hclk_period(HCLK_PERIOD);
+  endtask
+
   task automatic test_lms();
     bring_up();
     load_table(0, LOAD_MODERATE);
@@ -1940,6 +2076,7 @@ module pangani_wpc_tb;
     load_shadow(LOAD_SMALL);
     configure_lms(1, 1, 3, 9);
     new_track(2000);
+    switch_busy_fall();
     post_switch(1, 0, 0);
     cycles(50);
 
