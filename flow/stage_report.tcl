@@ -31,9 +31,65 @@ proc extract_corners {spef} {
 # ----------------------------------------------------------------------------
 
 # The inverter or buffer that drives a pin over its slew limit is sized up
-# to x4, or to x8 where x4 does not do. Other drivers are only reported.
+# to x4, or to x8 where x4 does not do, in up to four passes. A driver
+# that is already as strong as a pass aims at takes the next stronger
+# drive of its family and threshold voltage that is not barred, so that no
+# pass ever makes a driver weaker. Other drivers are only reported.
+
+# The drive of a buffer or inverter name as a number for ordering: x12f
+# ranks above x12 and below x16f; p stands for a decimal point.
+proc slew_drive {name} {
+  if {![regexp {^(?:INV|BUF)x(p?\d+(?:p\d+)?)(f?)_} $name -> number fast]} {
+    return ""
+  }
+  set value [string map {p .} $number]
+  if {[string index $value 0] eq "."} {
+    set value 0$value
+  }
+  return [expr {$value + ($fast eq "f" ? 0.5 : 0.0)}]
+}
+
+proc slew_barred {name} {
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The master that a driver over the slew limit takes in a pass that aims
+# at size: x<size> when that is stronger than the driver, otherwise the
+# weakest unbarred master of the family and library stronger than the
+# driver. Empty when there is none.
+proc slew_target {master size} {
+  if {![regexp {^(INV|BUF)x\w+?_(ASAP7_75t_\w+)$} $master -> family library]} {
+    return ""
+  }
+  set drive [slew_drive $master]
+  set aimed [[ord::get_db] findMaster ${family}x${size}_$library]
+  if {$aimed ne "NULL" && [slew_drive [$aimed getName]] > $drive} {
+    return $aimed
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${family}x\\w+?_${library}\$" $name] || [slew_barred $name]} continue
+      set value [slew_drive $name]
+      if {$value eq "" || $value <= $drive} continue
+      if {$best eq "" || $value < $best_drive} {
+        set best $candidate
+        set best_drive $value
+      }
+    }
+  }
+  return $best
+}
+
 proc size_slew_drivers {} {
-  for {set pass 0} {$pass < 2} {incr pass} {
+  for {set pass 0} {$pass < 4} {incr pass} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set report [sta::redirect_string_end]
@@ -58,8 +114,8 @@ proc size_slew_drivers {} {
     set size [expr {$pass == 0 ? 4 : 8}]
     dict for {name inst} $drivers {
       set master [[$inst getMaster] getName]
-      if {[regexp {^(INV|BUF)x\w+?_(ASAP7_75t_\w+)$} $master -> family library]} {
-        set stronger [[ord::get_db] findMaster ${family}x${size}_$library]
+      set stronger [slew_target $master $size]
+      if {$stronger ne ""} {
         utl::info FLW 1401 "slew: $name $master to [$stronger getName]"
         $inst swapMaster $stronger
       } else {
