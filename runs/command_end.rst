@@ -74,3 +74,93 @@ The check has these limits:
   differ from before.
 - The failures for busy that never falls and busy low before edge 3 were
   not seen to fire.
+
+3. A first build, and a fault of the slew sizing
+================================================
+
+release-10 (the 1.0 GHz block) and release-g9 (the grade) were built from
+fresh clones of 00107d7 (the RTL of 2349a18 and the flow of before
+e140dce) with empty build folders, side by side at 8 threads. Routing and
+the ECO stage of each ran under a shared lock and the finishing stage
+under an exclusive one, so that a finishing stage never ran beside
+another build's routing. Synthesis gave 10,241.0 um2. The stage reports,
+at SS and FF:
+
+===========================  =========  =========  ===========  =====
+Run and stage                cclk       hclk       hold (FF)    Util.
+                             setup SS   setup SS   cclk/hclk    (%)
+===========================  =========  =========  ===========  =====
+release-10 clock tree        +8.6       +6.1       +10.4/+13.9  53.4
+release-10 global route      +15.0      +15.1      +11.7/+15.0  53.6
+release-10 detailed route    +14.1      +17.3      +1.5/+12.5   53.6
+release-10 ECO               +17.4      +17.3      +7.9/+12.7   53.6
+release-g9 clock tree        +5.6       +5.1       +11.4/+14.3  54.2
+release-g9 global route      -2.2       +15.3      +14.7/+15.1  54.4
+release-g9 detailed route    +5.2       +15.1      +8.1/+8.5    54.4
+release-g9 ECO               +4.8       +14.0      +8.3/+11.5   54.4
+===========================  =========  =========  ===========  =====
+
+The ECO stage of release-10 inserted 32 hold buffers (249 nets touched)
+and that of release-g9 5 (29 nets), each followed by the full reroute,
+with 0 router violations. The grade's ``cclk`` setup miss at global route
+is one stream input path, which detailed route closed. Both blocks were
+built to their views, and every own script and the four-state reset
+check passed on both.
+
+The sign-off command's ``--record`` run on release-10 gave::
+
+    SIGNOFF FAIL pangani_wpc (not signed off): 27 passed; failed: electrical
+
+86 pins were over the 0.32 ns slew limit at SS, the worst at 0.373 ns, all
+on one net of 109 loads driven by the placement buffer ``place4277``.
+The ECO stage's log showed the cause: ``size_slew_drivers``
+(flow/stage_report.tcl) swapped each buffer or inverter over the limit to
+x4 and then to x8, whatever its drive, so it took ``place4277`` from
+BUFx10 to BUFx4 and then BUFx8, and the stage report's slew misses went
+from 30 before the sizing to 86 after it. The proc had only met drivers
+weaker than x4 in earlier builds. Commit e140dce makes a driver that is
+already as strong as a pass aims at take the next stronger unbarred drive
+of its family and threshold voltage, in up to four passes, so that no pass
+makes a driver weaker; drivers weaker than x4 are sized as before. A
+trial of a separate stage after the ECO, which sized ``place4277`` to
+BUFx16f and rerouted the two nets it touched, was stopped in its detailed
+route when the machine of both builds was replaced; the builds and the
+grade's sign-off runs, then in progress, were lost with it and are not
+recorded here.
+
+4. Both blocks from e140dce
+===========================
+
+release-11 (the 1.0 GHz block) and release-g10 (the grade) are built from
+fresh clones of e140dce with empty build folders, side by side at 8
+threads, under the same locks as before. Before the ECO stage the proc
+runs once, at global route, where in both blocks it sized one INVx1 to
+INVx4 as the old proc did, and the stage reports up to detailed route
+equal those of release-10 and release-g9 figure for figure:
+
+===========================  =========  =========  ===========  =====
+Run and stage                cclk       hclk       hold (FF)    Util.
+                             setup SS   setup SS   cclk/hclk    (%)
+===========================  =========  =========  ===========  =====
+release-11 clock tree        +8.6       +6.1       +10.4/+13.9  53.4
+release-11 global route      +15.0      +15.1      +11.7/+15.0  53.6
+release-11 detailed route    +14.1      +17.3      +1.5/+12.5   53.6
+release-11 ECO               +16.8      +17.0      +8.3/+12.8   53.6
+release-g10 clock tree       +5.6       +5.1       +11.4/+14.3  54.2
+release-g10 global route     -2.2       +15.3      +14.7/+15.1  54.4
+release-g10 detailed route   +5.2       +15.1      +8.1/+8.5    54.4
+release-g10 ECO              +4.8       +14.0      +8.3/+11.5   54.4
+===========================  =========  =========  ===========  =====
+
+Detailed route left 30 pins over the slew limit in release-11, on the net
+of ``place4277`` and on one net driven by a NAND2x1, and 1 in release-g10.
+In the ECO stage of release-11 the proc took ``place4277`` from BUFx10
+through BUFx12, BUFx12f and BUFx16f to BUFx24, one step a pass, as the
+net stayed over the limit after each of the first three, and the gate
+sizing took the NAND2x1 to NAND2x2. The stage then inserted 32 hold
+buffers (262 nets touched) and rerouted the whole block with 0 router
+violations, and its report shows 0 slew and 0 capacitance misses. In
+the grade's ECO stage the gate sizing took a NAND2x1 to NAND2x2, and the
+proc sized nothing; the stage inserted 5 hold buffers (29 nets) and gave
+the same figures as release-g9's.
+
