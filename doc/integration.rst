@@ -162,7 +162,8 @@ are given in the interface specification, sections 9.1 and 9.2, and the
 state after each reset alone in section 9.3.
 
 Every release up to 1.2 (commit 47fa14b) was built from RTL with faults
-at these resets or at a track start, which the current RTL repairs. The
+at these resets or at a track start, which the RTL of release 1.3
+repairs. The
 table below lists them.
 
 =============================  ===================================================
@@ -220,23 +221,23 @@ The SoC balances its clock to the two instances with the insertion delay
 of each tree, from the clock pin to the clock pins of the registers and
 SRAMs. The table below gives the earliest and latest sink at each corner,
 with the routed parasitics of the final block, as the project's own check
-``insertion_delay`` measured them in the 1.0 GHz block's run release-8,
-of release 1.2. The SRAM clock pins are timed with the
+``insertion_delay`` measured them in the 1.0 GHz block's run release-11,
+of release 1.3. The SRAM clock pins are timed with the
 macros' typical-only models at every corner, so their arrivals rest on an
 estimate.
 
 ======  ==============================  ==========  ==========
 Corner  Clock and sinks                 Earliest    Latest
 ======  ==============================  ==========  ==========
-SS      ``cclk``, 3,167 registers       232.2 ps    305.8 ps
-SS      ``cclk``, 12 SRAM pins          280.1 ps    299.8 ps
-SS      ``s_hclk``, 1,239 registers     209.7 ps    291.6 ps
-TT      ``cclk``, 3,167 registers       180.4 ps    246.4 ps
-TT      ``cclk``, 12 SRAM pins          219.7 ps    238.1 ps
-TT      ``s_hclk``, 1,239 registers     159.5 ps    224.5 ps
-FF      ``cclk``, 3,167 registers       150.7 ps    215.1 ps
-FF      ``cclk``, 12 SRAM pins          186.7 ps    205.8 ps
-FF      ``s_hclk``, 1,239 registers     131.6 ps    187.6 ps
+SS      ``cclk``, 3,167 registers       223.5 ps    293.6 ps
+SS      ``cclk``, 12 SRAM pins          243.0 ps    309.4 ps
+SS      ``s_hclk``, 1,243 registers     222.8 ps    273.1 ps
+TT      ``cclk``, 3,167 registers       171.1 ps    239.7 ps
+TT      ``cclk``, 12 SRAM pins          185.0 ps    250.7 ps
+TT      ``s_hclk``, 1,243 registers     170.1 ps    208.6 ps
+FF      ``cclk``, 3,167 registers       141.6 ps    211.2 ps
+FF      ``cclk``, 12 SRAM pins          152.8 ps    219.3 ps
+FF      ``s_hclk``, 1,243 registers     141.0 ps    173.5 ps
 ======  ==============================  ==========  ==========
 
 The Liberty views carry the same trees as ``min_clock_tree_path`` and
@@ -248,15 +249,15 @@ The Liberty views carry the same trees as ``min_clock_tree_path`` and
 The upper instance of a pair sees its clock, reset and requests through
 the lower one. The table below gives the feedthrough delays of the lower
 instance, with a ``BUFx4`` driver and a 5 fF load, as the project's own
-check ``feedthrough`` measured them in release-8. The clock-to-request match is the
+check ``feedthrough`` measured them in release-11. The clock-to-request match is the
 largest difference between the rising ``s_hclk`` to ``n_hclk`` delay and
 either edge of any request feedthrough.
 
 ======  ==============  ==============  ==============  ===============
 Corner  Clock           Worst request   Worst response  Match
 ======  ==============  ==============  ==============  ===============
-SS      113.1 ps        123.8 ps        176.1 ps        18.1 ps
-FF       70.2 ps         74.3 ps        105.8 ps        12.7 ps
+SS      116.1 ps        127.3 ps        174.2 ps        16.6 ps
+FF       72.0 ps         77.3 ps        101.3 ps        10.8 ps
 ======  ==============  ==============  ==============  ===============
 
 The limits are 200 ps for every feedthrough and 20 ps for the match.
@@ -432,20 +433,20 @@ pins. In a hierarchy the limit is shared out between the levels, because
 their drops add. The SoC grid must therefore keep its own drop to the M9
 pins within what is left after the block's share.
 
-The table below gives the figures of the sign-off command in release-8,
-the 1.0 GHz block of release 1.2, on the sustained workload (``test=workload``, 15.4 us of traffic at 4.0 Gb/s) at the typical
+The table below gives the figures of the sign-off command in release-11,
+the 1.0 GHz block of release 1.3, on the sustained workload (``test=workload``, 15.4 us of traffic at 4.0 Gb/s) at the typical
 corner, with the routed parasitics.
 
 ==========================  ==========  ===================================
 Figure                      Value       Basis
 ==========================  ==========  ===================================
-Total power                 81.5 mW     cells and SRAMs
-Standard cells              20.1 mW     clock tree, registers and logic
+Total power                 81.0 mW     cells and SRAMs
+Standard cells              19.7 mW     clock tree, registers and logic
 SRAMs, models               33.3 mW     estimate, typical-only SRAM models
 SRAMs, added                28.0 mW     estimate, 4 mW and 3 mW a macro
 Leakage                     1.1 mW      typical corner, in the above
 VDD drop, worst             11.9 mV     1.70% of 0.7 V, lane 1 table macro
-VSS rise, worst             12.5 mV     1.78% of 0.7 V, lane 2 table macro
+VSS rise, worst             12.4 mV     1.78% of 0.7 V, lane 2 table macro
 ==========================  ==========  ===================================
 
 The block therefore takes up to 1.78 of the 2% per rail, and about 0.22%
@@ -458,11 +459,11 @@ rail by rail on the same basis and shows where the worst drop lies. It
 names the database and run that it came from, and the sign-off command's
 figures above remain the signed-off ones.
 
-The IR report of release-8 reads up to 0.3 mV under the sign-off command,
+The IR report of release-11 reads up to 0.3 mV under the sign-off command,
 as the table below shows. Its worst points on both rails lie at the supply
 nodes of the lane table SRAMs, where the sign-off command also finds them,
-and the worst standard cells read 9.0 mV (VDD, a ``cclk`` leaf buffer) and
-9.8 mV (VSS). Its standard cells draw 25.3 mW against the 20.1 mW of the
+and the worst standard cells, both filler cells, read 11.0 mV (VDD) and
+11.3 mV (VSS). Its standard cells draw 24.8 mW against the 19.7 mW of the
 sign-off command, because its activity comes from a zero-delay gate-level
 simulation of 2,048 cycles. The IR report of release 1.0 read 18.7 mV and
 19.5 mV, because its solver session counted each SRAM's model power twice;
@@ -471,8 +472,8 @@ release 1.0.1 corrected it (the run records, release-2 and release-3).
 ======  ===================  =====================  ======================
 Rail    Sign-off command     IR report, worst       IR report, worst SRAM
 ======  ===================  =====================  ======================
-VDD     11.9 mV (1.70%)      11.8 mV (1.68%), SRAM  11.8 mV (1.68%)
-VSS     12.5 mV (1.78%)      12.2 mV (1.74%), SRAM  12.2 mV (1.74%)
+VDD     11.9 mV (1.70%)      11.7 mV (1.68%), SRAM  11.7 mV (1.68%)
+VSS     12.4 mV (1.78%)      12.2 mV (1.74%), SRAM  12.2 mV (1.74%)
 ======  ===================  =====================  ======================
 
 9. Scan
@@ -480,13 +481,13 @@ VSS     12.5 mV (1.78%)      12.2 mV (1.74%), SRAM  12.2 mV (1.74%)
 
 Each instance has eight scan chains on its own west pins. None passes
 through the feedthrough. The table below gives the chains of the final
-block, stitched by location during placement.
+block of release-11, stitched by location during placement.
 
 ======  ==========================================  ==========  ==========================
 Chains  Ports                                       Clock       Flops
 ======  ==========================================  ==========  ==========================
-0 to 5  ``scan_in[5:0]``, ``scan_out[5:0]``         ``cclk``    526, 527, 526, 527, 526, 527
-6, 7    ``scan_in[7:6]``, ``scan_out[7:6]``         ``s_hclk``  613, 614
+0 to 5  ``scan_in[5:0]``, ``scan_out[5:0]``         ``cclk``    526, 526, 526, 526, 526, 527
+6, 7    ``scan_in[7:6]``, ``scan_out[7:6]``         ``s_hclk``  615, 616
 ======  ==========================================  ==========  ==========================
 
 The scan flops have only an inverted output, so each chain inverts along
@@ -607,12 +608,12 @@ constraints time ``cclk`` at 909 ps.
 =============================  ==========================================
 Zone clock (``cclk``)          Views
 =============================  ==========================================
-up to 1.0 GHz                  release 1.2 (``build/pangani_wpc/``)
-above 1.0 GHz, up to 1.1 GHz   release 1.2, the grade (``build/pangani_wpc_1100/``)
+up to 1.0 GHz                  release 1.3 (``build/pangani_wpc/``)
+above 1.0 GHz, up to 1.1 GHz   release 1.3, the grade (``build/pangani_wpc_1100/``)
 =============================  ==========================================
 
-The grade's figures below are those of its run release-g7, of release
-1.2, whose ``--record`` run gave ``SIGNOFF PASS pangani_wpc_1100:
+The grade's figures below are those of its run release-g10, of release
+1.3, whose ``--record`` run gave ``SIGNOFF PASS pangani_wpc_1100:
 28 passed`` with every project script passing, and whose run under the
 release bars gave ``SIGNOFF PASS pangani_wpc_1100: 29 passed`` (the
 README, sections "Status" and "Releases"). Its functional constraints differ from the 1.0 GHz
@@ -625,22 +626,23 @@ the routed parasitics, by the project's own check ``insertion_delay``:
 ======  ==============================  ==========  ==========
 Corner  Clock and sinks                 Earliest    Latest
 ======  ==============================  ==========  ==========
-SS      ``cclk``, 3,167 registers       216.2 ps    284.7 ps
-SS      ``cclk``, 12 SRAM pins          249.8 ps    288.2 ps
-SS      ``s_hclk``, 1,239 registers     221.6 ps    277.1 ps
-TT      ``cclk``, 3,167 registers       166.8 ps    229.2 ps
-TT      ``cclk``, 12 SRAM pins          194.9 ps    228.7 ps
-TT      ``s_hclk``, 1,239 registers     165.8 ps    211.2 ps
-FF      ``cclk``, 3,167 registers       139.0 ps    199.2 ps
-FF      ``cclk``, 12 SRAM pins          165.0 ps    196.1 ps
-FF      ``s_hclk``, 1,239 registers     135.6 ps    175.3 ps
+SS      ``cclk``, 3,167 registers       235.6 ps    289.4 ps
+SS      ``cclk``, 12 SRAM pins          264.8 ps    296.8 ps
+SS      ``s_hclk``, 1,243 registers     234.8 ps    279.7 ps
+TT      ``cclk``, 3,167 registers       182.0 ps    226.8 ps
+TT      ``cclk``, 12 SRAM pins          201.3 ps    229.4 ps
+TT      ``s_hclk``, 1,243 registers     179.7 ps    212.7 ps
+FF      ``cclk``, 3,167 registers       152.4 ps    193.0 ps
+FF      ``cclk``, 12 SRAM pins          165.9 ps    192.1 ps
+FF      ``s_hclk``, 1,243 registers     149.8 ps    176.1 ps
 ======  ==============================  ==========  ==========
 
-The latest ``cclk`` register is ``u_input.s2_commit`` at every corner; the
-port skew of ``cclk`` that the sign-off command measured is 40.6 ps. The
-feedthrough delays at SS are 110.4 ps (clock), 124.7 ps (worst request)
-and 176.0 ps (worst response), with a match of 15.1 ps; at FF 68.0, 75.5
-and 99.7 ps, match 10.4 ps (``feedthrough``).
+The latest ``cclk`` register is ``u_core.u_lms.update_sign2[0]`` at SS
+and ``u_core.lane_slice[0].u_lane.table_half[10]`` at TT and FF; the port
+skew of ``cclk`` that the sign-off command measured is 30.0 ps. The
+feedthrough delays at SS are 112.9 ps (clock), 125.1 ps (worst request)
+and 177.1 ps (worst response), with a match of 16.7 ps; at FF 69.8, 75.8
+and 102.3 ps, match 11.0 ps (``feedthrough``).
 
 Power and IR drop at 1.1 GHz, by the sign-off command on the sustained
 workload at 909 ps (``test=workload``, 14.1 us) at the typical corner,
@@ -650,9 +652,9 @@ macro and 3.3 mW for each table macro, added to the model power):
 ==========================  ==========  ===================================
 Figure                      Value       Basis
 ==========================  ==========  ===================================
-Total power                 89.3 mW     cells and SRAMs
-Standard cells              22.0 mW     clock tree, registers and logic
-SRAMs                       67.3 mW     estimate: models and added figures
+Total power                 89.2 mW     cells and SRAMs
+Standard cells              21.8 mW     clock tree, registers and logic
+SRAMs                       67.4 mW     estimate: models and added figures
 Leakage                     1.1 mW      typical corner, in the above
 VDD drop, worst             13.1 mV     1.87% of 0.7 V, lane 1 table macro
 VSS rise, worst             13.7 mV     1.95% of 0.7 V, lane 2 table macro
@@ -661,9 +663,9 @@ VSS rise, worst             13.7 mV     1.95% of 0.7 V, lane 2 table macro
 The block therefore takes up to 1.95 of the 2% per rail at 1.1 GHz, and
 leaves the SoC grid about 0.05% (0.3 mV) if the chain is held to 2% end
 to end. The grade's IR report view (``pangani_wpc_ir.rpt``, section
-10.3) of the same build reads 12.93 mV (1.85%) on VDD and 13.37 mV
-(1.91%) on VSS, with 95.5 mW in all: its standard cells draw 28.1 mW
-against the sign-off command's 22.0 mW, from the zero-delay gate-level
+10.3) of the same build reads 12.91 mV (1.84%) on VDD and 13.37 mV
+(1.91%) on VSS, with 95.2 mW in all: its standard cells draw 27.8 mW
+against the sign-off command's 21.8 mW, from the zero-delay gate-level
 activity of 2,048 cycles, as in release 1.0.1.
 
 The Liberty views of the grade index their output tables over the same

@@ -164,3 +164,87 @@ the grade's ECO stage the gate sizing took a NAND2x1 to NAND2x2, and the
 proc sized nothing; the stage inserted 5 hold buffers (29 nets) and gave
 the same figures as release-g9's.
 
+The finishing stage of release-11 ran under the exclusive lock once both
+ECO stages had ended. That of release-g10 started beside release-11's
+views and ``--record`` run, outside the lock, and was killed by the
+out-of-memory killer (``make: *** [flow/backend.mk:51:
+build/pangani_wpc_1100/6_final.odb] Error 137``) after placing its
+fillers. It ran again in the same build once release-11's ``--record``
+run had ended.
+
+5. Sign-off of both blocks
+==========================
+
+The sign-off command ran from the main checkout at e140dce, with its
+build folder pointed at the two builds, one ``--record`` run at a time::
+
+    SIGNOFF PASS pangani_wpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pangani_wpc_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst slew of release-11 is 0.2997 ns at FF against the 0.32 ns
+limit, on a load of the net that ``place4277`` drives. The own scripts and
+the four-state reset check, run in the clone of release-11
+(``make check-own``, ``scripts/reset_xcheck.sh``), gave::
+
+    PASS insertion_delay: latest sink cclk 309.4, hclk 273.1 ps at SS; cclk 250.7, hclk 208.6 ps at TT; cclk 219.3, hclk 173.5 ps at FF (limit 350.0 ps)
+    PASS feedthrough: SS: north 127.3, south 174.2, clock 116.1, match 16.6 ps; FF: north 77.3, south 101.3, clock 72.0, match 10.8 ps (limits 200.0 and 20.0 ps)
+    PASS slvt_share: 6.9% SLVT (3529 of 51023 standard cells), limit 25%
+    PASS utilization: 53.61% (target 54%, 53.5% to under 54.5%), core 205.20 x 101.52 um, aspect 2.02 (1.8 to 2.2)
+    PASS pins: 0 faults in 336 ports, 90 north twins, lane codes within 0.000 um of their inputs (limit 1.0)
+    PASS pair_abutment: 90 of 90 north pins meet their twins, worst AHB setup 651.4 ps at SS, hold 72.4 ps at SS, setup 919.7 ps at FF, hold 32.9 ps at FF
+    PASS liberty_agreement: worst offset 8.4 ps at SS, 6.0 ps at TT, 4.8 ps at FF (limit 10.0 ps)
+    PASS scan_flush: 8 chains, 4388 flops, 1264 bits shifted through each
+    XCHECK PASS: every output is known after reset
+
+and in the clone of release-g10, with its pin order comparison
+(``make check-grade-pins GRADE=1100``)::
+
+    PASS insertion_delay: latest sink cclk 296.8, hclk 279.7 ps at SS; cclk 229.4, hclk 212.7 ps at TT; cclk 193.0, hclk 176.1 ps at FF (limit 350.0 ps)
+    PASS feedthrough: SS: north 125.1, south 177.1, clock 112.9, match 16.7 ps; FF: north 75.8, south 102.3, clock 69.8, match 11.0 ps (limits 200.0 and 20.0 ps)
+    PASS slvt_share: 8.5% SLVT (4458 of 52159 standard cells), limit 25%
+    PASS utilization: 54.41% (target 54%, 53.5% to under 54.5%), core 205.20 x 101.52 um, aspect 2.02 (1.8 to 2.2)
+    PASS pins: 0 faults in 336 ports, 90 north twins, lane codes within 0.000 um of their inputs (limit 1.0)
+    PASS pair_abutment: 90 of 90 north pins meet their twins, worst AHB setup 661.7 ps at SS, hold 71.4 ps at SS, setup 974.2 ps at FF, hold 32.2 ps at FF
+    PASS liberty_agreement: worst offset 9.1 ps at SS, 6.7 ps at TT, 6.8 ps at FF (limit 10.0 ps)
+    PASS scan_flush: 8 chains, 4388 flops, 1264 bits shifted through each
+    XCHECK PASS: every output is known after reset
+    PASS same_pins: build/pangani_wpc_1100/views/pangani_wpc_pins.rpt equals runs/release_3_pins.rpt (336 ports, 209.520 x 105.840 um)
+
+The mutation check of the grade left a third survivor, which the 1.0 GHz
+block's ``fabric_reset`` run kills::
+
+    survivor 14 (all): rtl/wpc_lms.sv:241: the value after 'made_e6 <= 1'b0;' stuck at 0, in the logic of u_core.u_lms.made_e6
+
+It drops the bypass of an LMS update whose entry was written three cycles
+before. No run drives such a pair of updates on purpose, and the grade's
+mutant results before 048347c were not kept, so whether the ``lms`` run's
+new trials lost the kill is not known.
+
+With runs/signoff.csv renewed (d59f7e2), the runs under the release bars
+ran side by side on the same builds, each with its own output folder::
+
+    SIGNOFF PASS pangani_wpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pangani_wpc_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The table below sets the figures beside those of release-9 and
+release-g8 (runs/compute_reset_end.rst).
+
+=============================  ===========  ===========  ===========  ===========
+Figure                         release-9    release-11   release-g8   release-g10
+=============================  ===========  ===========  ===========  ===========
+setup, sign-off (SS)           +10.7 ps     +16.8 ps     +1.7 ps      +5.1 ps
+hold, sign-off (FF)            +9.8 ps      +8.3 ps      +10.1 ps     +8.3 ps
+utilization                    53.88%       53.61%       54.27%       54.41%
+port skew of cclk              33.0 ps      47.8 ps      40.2 ps      30.0 ps
+feedthrough match (SS)         16.1 ps      16.6 ps      13.5 ps      16.7 ps
+Liberty agreement (SS)         8.7 ps       8.4 ps       8.8 ps       9.1 ps
+power (TT, workload)           80.90 mW     81.00 mW     88.52 mW     89.19 mW
+IR drop, worst rail            1.78%        1.78%        1.95%        1.95%
+scan flops in chains           4,391        4,388        4,391        4,388  
+=============================  ===========  ===========  ===========  ===========
+
+The integration notes, sections 5.1, 5.2, 8, 9 and 11, take their
+figures from these two runs. Not run here: CI on the commits after
+00107d7 (its inputs are unchanged but for documents and the ECO proc,
+which ``make ci`` does not reach), and the bench of the 1.0 GHz block at
+other seeds than the sign-off command's.

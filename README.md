@@ -16,12 +16,11 @@ from the same scripts with `GRADE=1100` (section "The 1.1 GHz grade").
 
 ![Cells by unit](runs/pangani_wpc_units.png)
 
-The routed and unit pictures are of release-8, the 1.0 GHz block of
-release 1.2 (not redrawn for release-9, whose layout picture and IR maps
-are in runs/), drawn by the commands of `make pictures` (flow/pictures.tcl and
-flow/pictures.py) on its final database: the routed block with its signal
-wires by layer and the clock nets on top, and every cell in the colour of
-its unit.
+The routed and unit pictures are of release-11, the 1.0 GHz block of
+release 1.3, drawn by the commands of `make pictures` (flow/pictures.tcl
+and flow/pictures.py) on its final database: the routed block with its
+signal wires by layer and the clock nets on top, and every cell in the
+colour of its unit.
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes
@@ -33,43 +32,44 @@ in [runs/](runs/README.rst).
 
 The table below gives each target of the specification against the
 measured figure, with the run that measured it. Both columns are built
-from the current RTL (commit 479d1c4): `release-9`, the 1.0 GHz block, and
-`release-g8`, the 1.1 GHz grade, each from a fresh clone with an empty
-build folder, with the sign-off command's figures from its `--record` run
-at c1545d9 (section "Status"), the project's own scripts for what that
-command does not measure, and the stage reports of the same build (the
-final stage, at SS). The grade's targets are the specification's except
-the compute clock (1.1 GHz), the throughput (4.4 Gb/s) and the SRAM power
-estimates. SRAM timing and power rest on the kit's typical-only fake views
-and are estimates. Release 1.2's figures (release-8 and release-g7, commit
+from the current RTL (commit 2349a18) with the flow of e140dce:
+`release-11`, the 1.0 GHz block, and `release-g10`, the 1.1 GHz grade,
+each from a fresh clone of e140dce with an empty build folder, with the
+sign-off command's figures from its `--record` run at e140dce's files
+(section "Status"), the project's own scripts for what that command does
+not measure, and the stage reports of the same build (the final stage, at
+SS). The grade's targets are the specification's except the compute clock
+(1.1 GHz), the throughput (4.4 Gb/s) and the SRAM power estimates. SRAM
+timing and power rest on the kit's typical-only fake views and are
+estimates. Release 1.2's figures (release-8 and release-g7, commit
 47fa14b) are in the history of this file and in
 [runs/reset_repair.rst](runs/reset_repair.rst).
 
-| Target | Specification | 1.0 GHz block: release-9 | 1.1 GHz grade: release-g8 |
+| Target | Specification | 1.0 GHz block: release-11 | 1.1 GHz grade: release-g10 |
 |---|---|---|---|
 | throughput | 4.0 Gb/s (grade 4.4) | 4.000 Gb/s (bench) | 4.400 Gb/s (bench) |
 | latency, write data to code | constant, at most 7 cycles | 6 cycles, constant | 6 cycles, constant |
-| cells | about 50,000 (T 12 to 20) | 48,756 synthesized at T = 20, 51,641 placed and routed | 48,756 synthesized, 51,740 placed and routed |
-| compute clock, setup at SS | 1.0 GHz (grade 1.1 GHz), 30 ps uncertainty | +33.1 ps (stage report) | +2.4 ps (stage report) |
-| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +17.3 ps | +15.4 ps |
-| setup, functional and shift modes, SS to FF | met | +10.7 ps worst (sign-off) | +1.7 ps worst (sign-off) |
-| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +9.8 ps worst (sign-off, FF) | +10.1 ps worst (sign-off, FF) |
-| clock insertion delay | at most 350 ps | 305.6 ps cclk, 287.7 ps hclk, latest sink at SS (own script) | 323.7 ps cclk, 271.2 ps hclk at SS (own script) |
-| feedthrough | at most 200 ps each way | 174.0 ps worst (southward) at SS (own script) | 175.8 ps worst (southward) at SS (own script) |
-| clock-to-request match | within 20 ps at SS and FF | 16.1 ps at SS, 11.1 ps at FF (own script) | 13.5 ps at SS, 8.5 ps at FF (own script) |
-| SLVT share | at most 25% | 7.9% (own script) | 8.8% (own script) |
-| utilization | 54% | 53.88% (cells, taps and macros over the core; own script) | 54.27% (own script) |
+| cells | about 50,000 (T 12 to 20) | 48,691 synthesized at T = 20, 51,023 placed and routed | 48,691 synthesized, 52,159 placed and routed |
+| compute clock, setup at SS | 1.0 GHz (grade 1.1 GHz), 30 ps uncertainty | +16.8 ps (stage report) | +4.8 ps (stage report) |
+| fabric clock, setup at SS | 400 MHz, 75 ps uncertainty | +17.0 ps | +14.0 ps |
+| setup, functional and shift modes, SS to FF | met | +16.8 ps worst (sign-off) | +5.1 ps worst (sign-off) |
+| hold, both modes, SS to FF | met, 8 ps uncertainty at FF | +8.3 ps worst (sign-off, FF) | +8.3 ps worst (sign-off, FF) |
+| clock insertion delay | at most 350 ps | 309.4 ps cclk, 273.1 ps hclk, latest sink at SS (own script) | 296.8 ps cclk, 279.7 ps hclk at SS (own script) |
+| feedthrough | at most 200 ps each way | 174.2 ps worst (southward) at SS (own script) | 177.1 ps worst (southward) at SS (own script) |
+| clock-to-request match | within 20 ps at SS and FF | 16.6 ps at SS, 10.8 ps at FF (own script) | 16.7 ps at SS, 11.0 ps at FF (own script) |
+| SLVT share | at most 25% | 6.9% (own script) | 8.5% (own script) |
+| utilization | 54% | 53.61% (cells, taps and macros over the core; own script) | 54.41% (own script) |
 | die area (goal at RTL freeze) | at most 22,200 um2 | 22,175.6 um2 | 22,175.6 um2 |
 | outline | about 2:1, long side east-west | die 209.52 x 105.84 um, core 205.2 x 101.52 um (2.02) | the same die and core |
-| static IR drop | at most 2% per rail | 1.78% worst (sign-off); the view's report 1.74% (VSS), 1.67% (VDD); estimate: SRAM power from the specification's figures | 1.95% worst (sign-off); the view's report 1.91% (VSS), 1.86% (VDD); estimate: SRAM power 4.4 and 3.3 mW a macro added |
-| power, sustained workload at TT | - | 80.9 mW, of which 61.3 mW SRAM estimates | 88.5 mW, of which 67.4 mW SRAM estimates |
+| static IR drop | at most 2% per rail | 1.78% worst (sign-off); the view's report 1.74% (VSS), 1.68% (VDD); estimate: SRAM power from the specification's figures | 1.95% worst (sign-off); the view's report 1.91% (VSS), 1.84% (VDD); estimate: SRAM power 4.4 and 3.3 mW a macro added |
+| power, sustained workload at TT | - | 81.0 mW, of which 61.3 mW SRAM estimates | 89.2 mW, of which 67.4 mW SRAM estimates |
 | routing | signals M1-M7, power M8-M9 | 0 router and 0 judged DRC violations, signals on M2-M7 | 0 router and 0 judged DRC violations |
 | pins | sides, layers, north twins aligned | 0 faults in 336 ports, 90 twins (own script) | 0 faults in 336 ports, 90 twins; pin order equals release 1.0.1's |
-| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +766.3 ps, hold +41.9 ps worst (own script) | 90 of 90 pins meet; setup +626.1 ps, hold +44.8 ps worst |
-| scan | chains by clock, at most 1,000 flops | 8 chains, 4,391 flops flushed (own script) | 8 chains, 4,391 flops flushed |
-| Liberty agreement | within 10 ps at SS, TT and FF | 8.7 ps at SS, 5.9 ps at TT, 4.7 ps at FF, worst offset (own script) | 8.8 ps at SS, 5.8 ps at TT, 4.7 ps at FF |
+| pair abutment | twins meet, AHB of the upper instance met | 90 of 90 pins meet; setup +651.4 ps, hold +32.9 ps worst (own script) | 90 of 90 pins meet; setup +661.7 ps, hold +32.2 ps worst |
+| scan | chains by clock, at most 1,000 flops | 8 chains, 4,388 flops flushed (own script) | 8 chains, 4,388 flops flushed |
+| Liberty agreement | within 10 ps at SS, TT and FF | 8.4 ps at SS, 6.0 ps at TT, 4.8 ps at FF, worst offset (own script) | 9.1 ps at SS, 6.7 ps at TT, 6.8 ps at FF (own script) |
 | reset | no control output unknown after reset | none unknown (own script) | none unknown |
-| coverage | at least 90% of lines and branches | 97.1% of lines, 96.1% of branches | 97.1% of lines, 96.1% of branches |
+| coverage | at least 90% of lines and branches | 97.0% of lines, 96.1% of branches | 97.0% of lines, 96.1% of branches |
 
 The figures of the first outline (die 211.68 x 108.00 um, 52.3%), which
 missed the die area goal, are in [runs/signoff.rst](runs/signoff.rst):
@@ -77,8 +77,9 @@ run signoff-2, at commit 0e408fe, on the build of route-2.
 
 ## Status
 
-The RTL of commit 479d1c4 mends three faults that release 1.2 has at the
-fabric end of the compute reset:
+The current RTL is that of commit 2349a18. It keeps the mend of commit
+479d1c4 of three faults that release 1.2 has at the fabric end of the
+compute reset:
 
 - a command whose acknowledge was crossing to the fabric domain when
   `crst_n` fell could end without `STATUS.error`, so a refused
@@ -91,42 +92,47 @@ fabric end of the compute reset:
   near an `s_hclk` edge could give an OKAY response to a `CMD` write that
   was never posted.
 
-The compute end now holds its error flag and result while the request is
+The compute end holds its error flag and result while the request is
 high and its reset clears neither, and a command not done when `crst_n`
 falls is ended with `STATUS.error` by the fabric end's reset level; the
-compute reset clears
-the underrun flags asynchronously and the fabric end counts a flag high
-after it as a rise; and the logic that answers a transfer takes the hold
-from a copy that the clocked reset level sets (the plan, sections 5 to 7;
-the interface specification, sections 7, 8 and 9.3; the design review, C10
-to C12). `STATUS.ready` can therefore read 1 for up to 3 `s_hclk` cycles
-after `crst_n` falls. The testbench checks the first two in its
-`compute_reset`, `abort` and `stream` runs, which fail on the RTL of
-4e69f3f. The third cannot be shown by a zero-delay simulation: the
-project's check `make check-reset-data` (in `make ci`) fails where a flop
-outside a reset's own clock domain, other than the first flop of a
+compute reset clears the underrun flags asynchronously and the fabric end
+counts a flag high after it as a rise; and the logic that answers a
+transfer takes the hold from a copy that the clocked reset level sets (the
+plan, sections 5 to 7; the interface specification, sections 7, 8 and
+9.3; the design review, C10 to C12). `STATUS.ready` can therefore read 1
+for up to 3 `s_hclk` cycles after `crst_n` falls. The testbench checks the
+first two in its `compute_reset`, `abort` and `stream` runs, which fail on
+the RTL of 4e69f3f. The third cannot be shown by a zero-delay simulation:
+the project's check `make check-reset-data` (in `make ci`) fails where a
+flop outside a reset's own clock domain, other than the first flop of a
 synchronizer, takes the output of a flop that the reset sets or clears
 asynchronously, and it fails on the RTL of 4e69f3f. The record is
 [runs/compute_reset_end.rst](runs/compute_reset_end.rst).
 
-Both blocks are built from this RTL in fresh clones of 479d1c4 with empty
-build folders (release-9, the 1.0 GHz block, and release-g8, the grade;
-[runs/compute_reset_end.rst](runs/compute_reset_end.rst), section 5). Their
-`make signoff THREADS=8 SIGNOFF_ARGS=--record`, run in the clones at
-2f4f522, passed every own script, the four-state reset check and the
-grade's pin order comparison, and the sign-off command failed only
-`gatesim`, on the `abort` run, whose new check read a table entry that the
-bench had never written (a gate-level run starts the SRAMs with unknown
-contents). With the bench mended (c1545d9), `signoff run --record` on the
-same builds gave `SIGNOFF PASS pangani_wpc_1100: 28 passed` for the grade
-and `SIGNOFF FAIL pangani_wpc (not signed off): 27 passed; failed:
-gatesim` for the 1.0 GHz block, whose gate-level `abort` run with seed 2
-and all-ones read a second unwritten entry (in the `TABLE_WRITE` cut), so
-the 1.0 GHz block is not signed off. The bench writes that entry first
-since d35841b (RTL bench 16 of 16); with it, `signoff run --only lock,design,bench,gatesim` gave gatesim 24 of 24 on both blocks' netlists, but the 1.0 GHz block's whole `--record` run has not been repeated. The grade's setup is +1.7 ps in the
-sign-off command, at the stream inputs (`ts_tdata` into
-`u_track.u_fetch.stream_data`), and its port skew of `cclk` 40.2 of the
-45.45 ps it allows.
+A command ends at the first `s_hclk` edge at which the fabric end sees
+its acknowledge, so `STATUS.busy` falls within 4 `hclk` and 4 `cclk`
+cycles after the command is done in the compute domain (the interface
+specification, section 8). The RTL of 479d1c4 held every command for
+three more `s_hclk` edges; 2349a18 removes that wait. The `lms` run of
+the testbench posts a `SWITCH` with the commit flag, reads `STATUS` back
+to back with `s_hclk` at 100 MHz and fails if busy reads 1 later than
+4 `hclk` and 4 `cclk` cycles after the edge of the `wr_sos` word at which
+the `SWITCH` applies; it fails on the RTL of f75229f (54.9 ns against a
+bound of 44.0 ns) and passes on 2349a18 (24.9 ns). The record is
+[runs/command_end.rst](runs/command_end.rst).
+
+Both blocks are built from this RTL with the flow of e140dce, each from a
+fresh clone with an empty build folder: release-11, the 1.0 GHz block,
+and release-g10, the grade
+([runs/command_end.rst](runs/command_end.rst), sections 3 to 5). Commit
+e140dce mends the flow's slew sizing, which in the first build of this
+RTL (release-10) had made a BUFx10 that drives 109 loads weaker in the
+ECO stage and so failed the sign-off command's electrical check. The
+sign-off command's `--record` runs gave `SIGNOFF PASS pangani_wpc:
+28 passed` and `SIGNOFF PASS pangani_wpc_1100: 28 passed`, and every own
+script (`make check-own`), the four-state reset check and the grade's
+pin order comparison passed on the same builds. Their runs under the
+release bars are in section "Releases".
 
 Release 1.2 (commit 47fa14b) was built from the RTL of ce35ea3, which
 repaired four faults of release 1.1 at the resets and at a track start
@@ -157,13 +163,17 @@ Open, or thinner than the targets:
   sign-off command's 12.0 and 12.4 mV
   ([runs/release_2.rst](runs/release_2.rst)). Release 1.0's views should
   not be used for IR.
-- The grade's setup is +1.7 ps at SS in the sign-off command (release-g8,
-  +2.4 ps of `cclk` in the stage report), on the stream inputs, which the
-  ECO stage brought from -3.9 ps after detailed route by one threshold
-  swap; its utilization is 54.27% and its port skew of `cclk` 40.2 of
-  45.45 ps. The 1.0 GHz block's clock-to-request match is 16.1 of its
-  20 ps and its Liberty agreement 8.7 of its 10 ps (release-9). The cause
-  of the Liberty offset was not examined.
+- The grade's setup is +5.1 ps at SS in the sign-off command (release-g10,
+  +4.8 ps of `cclk` in the stage report), on the stream inputs
+  (`ts_tdata` into `u_track.u_fetch.stream_data`); its utilization is
+  54.41%, its port skew of `cclk` 30.0 of the 45.45 ps it allows and its
+  Liberty agreement 9.1 of its 10 ps at SS.
+  The 1.0 GHz block's port skew of `cclk` is 47.8 of its 50 ps at FF
+  (release-11, against 33.0 ps in release-9), at a lane adder register
+  that the tree reaches 43 ps after the mean at SS; its clock-to-request
+  match is 16.6 of its 20 ps and its Liberty agreement 8.4 of its 10 ps.
+  The causes of the port skew and of the Liberty offset were not
+  examined.
 - The feedthrough match is held by sizing after the route: the chains are
   built alike, but the detailed route can lengthen one wire of a chain,
   and the ECO stage makes up for it with a stronger middle stage. A chain
@@ -191,24 +201,31 @@ Open, or thinner than the targets:
 
 The testbench (tb/pangani_wpc_tb.sv, with the reference model in
 model/wpc_ref_model.sv) has twelve runs, all passing on the RTL of this
-commit (`signoff run --only bench,mutants,coverage` at 227044d with the
-bench of 9f833eb, 16 of 16 bench items, 97.1% of lines and 96.1% of
-branches; the grade's bench also 16 of 16). Two drawn mutants survive, each
-checked by a directed probe and left because the specification does not
-define what it changes: a `WEIGHT_READ` wait two cycles shorter with the
-same result (`wpc_command.sv`, `wait_count[1]`), and `rdata_q` loaded in
-cycles where AHB-Lite leaves `HRDATA` undefined (`wpc_ahb.sv`,
+commit (the `--record` runs of release-11 and release-g10: 16 of 16 bench
+items at each clock, 97.0% of lines and 96.1% of branches). Two drawn
+mutants survive at both clocks, each checked by a directed probe and left
+because the specification does not define what it changes: a
+`WEIGHT_READ` wait two cycles shorter with the same result
+(`wpc_command.sv`, `wait_count[1]`), and `rdata_q` loaded in cycles where
+AHB-Lite leaves `HRDATA` undefined (`wpc_ahb.sv`,
 `read_pending`). The reference model treats a `SWITCH` to the bank
 already active, with an LMS update in flight, as a stimulus error, where
 the RTL and the interface specification drop nothing, so the bench does
-not drive that case.
+not drive that case. A third mutant survives in the grade's run
+(909 ps) alone: `made_e6` held at 0 (`wpc_lms.sv`), which loses the
+bypass of an LMS update to an entry written three cycles before. At
+1.0 GHz the `fabric_reset` run kills it through its random data, but no
+run drives such a pair of updates on purpose. Whether it survived the
+grade's runs before the `lms` run gained its `SWITCH` trials (048347c)
+was not recorded.
 
 What the sign-off command left out, as its notes say: the RTL comparison
 and the netlist equivalence hold `scan_en` and `test_mode` at 0, and 24 of
-14,931 compare points of the RTL comparison (the zero counters of the
+14,964 compare points of the RTL comparison (the zero counters of the
 lanes, `zero_count_s4`) rest on random simulation rather than a proof; the
-DRC deck ran on 47 of the die's 231 windows, and 24,851 markers in 17
-rules that stock blocks also break were not judged; the kit has no LVS
+DRC deck ran on 47 of the die's 231 windows, and 24,492 markers in 19
+rules (the grade: 24,381 in 18) that stock blocks also break were not
+judged; the kit has no LVS
 deck, so LVS traced metal and vias to the cells' pins without extracting
 devices; the SRAMs are black boxes taken as their LEF pins. Shift mode is
 timed but not searched for crossings. The scan chains are flushed by the
@@ -258,12 +275,12 @@ margin. The grade differs from the 1.0 GHz block in these settings:
   utilization limit on setup repair, lane regions and an incremental ECO
   were each tried and not kept, with the reason in the record.
 
-State at this commit: the grade's run release-g7, built from the repaired
-reset RTL (Status), meets the clock: at 909 ps and SS the final stage
-report gives `cclk` setup +4.2 ps, `hclk` +15.1 ps and the path delay
-group +49.9 ps, and hold +7.2 ps (`cclk`) and +10.4 ps (`hclk`) at FF, at
-54.40% utilization and 8.9% SLVT. The sign-off command gave setup +3.1 ps
-and hold +7.2 ps, and a port skew of `cclk` of 40.6 ps against the
+State at this commit: the grade's run release-g10, built from the RTL of
+2349a18 (Status), meets the clock: at 909 ps and SS the final stage
+report gives `cclk` setup +4.8 ps, `hclk` +14.0 ps and the path delay
+group +49.2 ps, and hold +8.3 ps (`cclk`) and +11.5 ps (`hclk`) at FF, at
+54.4% utilization and 8.5% SLVT. The sign-off command gave setup +5.1 ps
+and hold +8.3 ps, and a port skew of `cclk` of 30.0 ps against the
 45.45 ps that it allows at 909 ps. Its release runs before had these
 outcomes:
 
@@ -277,20 +294,23 @@ outcomes:
   the faults of the Status section.
 
 The grade's views were built (section 11 of the integration notes gives
-its insertion delays, power, IR drop and Liberty load ranges), and its
+their insertion delays, power, IR drop and Liberty load ranges), and its
 pin order report was compared with release 1.0.1's. The run's layout
 picture is runs/pangani_wpc_1100_layout.png, and its IR drop maps are
 runs/pangani_wpc_1100_ir_VDD.png and runs/pangani_wpc_1100_ir_VSS.png.
 runs/grade_1100.rst holds the stage figures and the trials up to
-release-g6, and runs/reset_repair.rst those of release-g7.
+release-g6, runs/reset_repair.rst those of release-g7,
+runs/compute_reset_end.rst those of release-g8 and runs/command_end.rst
+those of release-g10.
 
 ## RTL freeze
 
 The RTL was frozen at commit 2b9c760 ("Keep the shadow weights across a
 fabric reset and apply a SWITCH whole"). It has changed since for the
 command link's hold line (release 1.1), for the reset repair of commit
-ce35ea3 and for the mend of the compute reset at the fabric end of commit
-479d1c4, each for a failing test or check recorded in
+ce35ea3, for the mend of the compute reset at the fabric end of commit
+479d1c4 and for the command end of commit 2349a18, each for a failing
+test or check recorded in
 [runs/](runs/README.rst), and for one comment (eb769ed), with which
 synthesis gives the same netlist.
 An RTL change needs a reason from a report, a review or a failing test,
@@ -342,14 +362,36 @@ database into `build/pangani_wpc/views/`. The integration notes, section
 
 ## Releases
 
-No release is made from the current RTL yet. release-g8 is signed off by
-its `--record` run and release-9 is not (section "Status"), and neither
-has had its run under the release bars. Release 1.2's views carry the
-three faults of the Status section, which the integration notes, section
-5, list, and remain the last released hand-off set.
+Release 1.3 is this commit, with both blocks built from the current RTL
+(2349a18), which mends the three faults of release 1.2 at the fabric end
+of the compute reset and ends a command at the first sample of its
+acknowledge (section "Status"). Its runs are release-11 (the 1.0 GHz
+block) and release-g10 (the grade), each from a fresh clone of e140dce
+with an empty build folder, run stage by stage to the views with `make
+THREADS=8` (`GRADE=1100` for the grade), with the routing and ECO stages
+under a shared lock and the finishing stage under an exclusive one. The
+grade's finishing stage was killed once by the out-of-memory killer
+beside the 1.0 GHz block's sign-off run and ran again in the same build
+([runs/command_end.rst](runs/command_end.rst), section 4). The sign-off
+command ran from the main checkout with its build folder pointed at the
+two builds: the `--record` runs at e140dce gave `SIGNOFF PASS
+pangani_wpc: 28 passed` and `SIGNOFF PASS pangani_wpc_1100: 28 passed`,
+and the runs under the release bars at d59f7e2, whose files differ from
+e140dce's only in runs/signoff.csv and the run record, gave
+`SIGNOFF PASS pangani_wpc: 29 passed` and `SIGNOFF PASS
+pangani_wpc_1100: 29 passed`. This commit differs from d59f7e2 only in documents,
+run records and pictures. Every own script (`make check-own`), the
+four-state reset check (`scripts/reset_xcheck.sh`) and the grade's pin
+order comparison (`make check-grade-pins`) passed on both builds. No ECO
+script or patch outside the flow was used: the ECO of each block is the
+flow's own stage (flow/eco.tcl), which `make signoff` runs. Release 1.3's
+views are the hand-off set for both zone clocks. Releases 1.2 and earlier
+carry the faults of the Status section, which the integration notes,
+section 5, list.
 
 Release 1.2 is commit 47fa14b, with both blocks built from the RTL of
-ce35ea3, which repairs the four faults of the Status section. Its runs are
+ce35ea3, which repairs the four faults of release 1.1 at the resets and
+at a track start. Its runs are
 release-8 (the 1.0 GHz block) and release-g7 (the grade), each `make
 signoff THREADS=8 SIGNOFF_ARGS=--record` (with `GRADE=1100` for the grade)
 from a fresh clone of ce35ea3 with an empty build folder, run through
@@ -360,10 +402,8 @@ the same build ([runs/reset_repair.rst](runs/reset_repair.rst), section
 same builds, are `SIGNOFF PASS pangani_wpc: 29 passed` at 615e31e and
 `SIGNOFF PASS pangani_wpc_1100: 29 passed` at 47fa14b, whose files differ
 from 615e31e's only in documents, run records, the grade's rows of
-runs/signoff.csv and the grade's pictures. Release 1.2's views are the
-hand-off set for both zone clocks (the integration notes, sections 10 and
-11). Releases 1.1 and earlier have the faults of the Status section, which
-the integration notes, section 5, list.
+runs/signoff.csv and the grade's pictures. Release 1.2's views were the
+hand-off set for both zone clocks until release 1.3.
 
 Release 1.1 is commit 89eac44, with both blocks: the 1.1 GHz grade and the
 1.0 GHz block, each built from the RTL with the hold line of the command
