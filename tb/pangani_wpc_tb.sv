@@ -2069,6 +2069,198 @@ module pangani_wpc_tb;
     set_hclk_period(HCLK_PERIOD);
   endtask
 
+  // Chained LMS updates of one entry
+  localparam int SLOT_CANDIDATE = 0;
+  localparam int SLOT_VERIFY    = 1;
+  localparam int SLOT_WRITE     = 2;
+  localparam int SLOT_IDLE      = 3;
+  localparam int CHAIN_UPDATES  = 6;
+
+  typedef struct {
+    int          kind;
+    int          lane;
+    logic [3:0]  window;
+    logic [31:0] err;
+  } chain_slot_t;
+
+  function automatic int coefficient_of(logic [31:0] word);
+    return int'($signed(word[31:14]));
+  endfunction
+
+  // Four write bits of a lookup, with a transition in the lane's own cell.
+  function automatic logic [3:0] chain_window();
+    logic [3:0] window;
+    window    = 4'($urandom);
+    window[1] = !window[2];
+    return window;
+  endfunction
+
+  // The lane's error byte is kept away from zero so every update moves the
+  // coefficient.
+  function automatic logic [31:0] chain_error(int lane);
+    logic [31:0] err;
+    int          value;
+    value = $urandom_range(127, 16);
+    if ($urandom_range(1)) value = -value;
+    err              = $urandom;
+    err[8*lane +: 8] = 8'(value);
+    return err;
+  endfunction
+
+  // Candidates with the given write-bit windows, spacings[k] cycles between
+  // candidates k and k+1 (2 is back to back). The spacers are write words,
+  // or gap cycles when idle is set. A gap never follows a candidate, because
+  // lane 3 takes its last bit from the next word.
+  task automatic lms_chain(string label, logic [3:0] windows [$], int spacings [$], bit idle);
+    chain_slot_t slots [$];
+    bit          bits [];
+    int          expected [int];
+    int          lane;
+    bit          bank;
+    int          updates;
+    int          valid;
+
+    wait_words();
+    bank    = model.bank;
+    lane    = model.lane_pointer;
+    updates = model.coef_updates;
+
+    // plan
+    slots.push_back('{SLOT_WRITE, 0, 4'b0, $urandom});
+    if (model.verify_count % 2 == 1) slots.push_back('{SLOT_VERIFY, 0, 4'b0, $urandom});
+    foreach (windows[k]) begin
+      slots.push_back('{SLOT_CANDIDATE, lane, windows[k], chain_error(lane)});
+      lane = (lane + 1) % 4;
+      if (k == windows.size() - 1) break;
+      if (idle || k % 2 == 0) slots.push_back('{SLOT_VERIFY, 0, 4'b0, $urandom});
+      for (int i = 0; i < spacings[k] - 2; i++) slots.push_back('{idle ? SLOT_IDLE : SLOT_WRITE, 0, 4'b0, $urandom});
+      if (!idle && k % 2 == 1) slots.push_back('{SLOT_VERIFY, 0, 4'b0, $urandom});
+    end
+    slots.push_back('{SLOT_WRITE, 0, 4'b0, $urandom});
+
+    // write bits over the valid words, windows laid over random ones
+    valid = 0;
+    foreach (slots[i]) if (slots[i].kind != SLOT_IDLE) valid++;
+    bits = new[4 * valid];
+    foreach (bits[i]) bits[i] = 1'($urandom);
+    valid = 0;
+    foreach (slots[i]) begin
+      if (slots[i].kind == SLOT_CANDIDATE) begin
+        for (int j = 0; j < 4; j++) bits[4 * valid + slots[i].lane - 2 + j] = slots[i].window[3 - j];
+      end
+      if (slots[i].kind != SLOT_IDLE) valid++;
+    end
+
+    // expected chain, from the coefficient each entry holds now
+    foreach (slots[i]) begin
+      if (slots[i].kind == SLOT_CANDIDATE) begin
+        int entry;
+        int error;
+        entry = {slots[i].window, 3'b111};
+        error = int'($signed(slots[i].err[8 * slots[i].lane +: 8]));
+        if (!expected.exists(entry)) expected[entry] = coefficient_of(model.table_read(bank, entry));
+        expected[entry] = wpc_ref_model::sat18(expected[entry] - ((error * 32) >>> model.mu));
+      end
+    end
+
+    valid = 0;
+    foreach (slots[i]) begin
+      if (slots[i].kind == SLOT_IDLE) begin
+        push_gap(1);
+      end else begin
+        logic [3:0] nrz;
+        for (int j = 0; j < 4; j++) nrz[j] = bits[4 * valid + j];
+        push_word(1, 0, nrz, slots[i].kind <= SLOT_VERIFY, slots[i].err);
+        valid++;
+      end
+    end
+    wait_words();
+
+    if (model.coef_updates - updates != windows.size()) begin
+      fail($sformatf("stimulus: LMS chain %s made %0d updates, planned %0d",
+                     label, model.coef_updates - updates, windows.size()));
+    end
+    foreach (expected[entry]) begin
+      if (coefficient_of(model.table_read(bank, entry)) != expected[entry]) begin
+        fail($sformatf("stimulus: LMS chain %s left entry %0d of bank %0d at %0d in the model, planned %0d",
+                       label, entry, bank, coefficient_of(model.table_read(bank, entry)), expected[entry]));
+      end
+    end
+
+    // every copy of every entry the chain touched
+    foreach (expected[entry]) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        logic [31:0] data;
+        run_cmd(OP_TABLE_READ | (32'(bank) << 4) | (32'(copy) << 5) | (32'(entry) << 8));
+        reg_read(REG_CMD_RESULT, data);
+        if (data !== fab_cmd_result) begin
+          fail($sformatf("LMS chain %s: TABLE_READ of bank %0d entry %0d copy %0d gives %h (coefficient %0d), model %h (coefficient %0d)",
+                         label, bank, entry, copy, data, coefficient_of(data),
+                         fab_cmd_result, coefficient_of(fab_cmd_result)));
+        end
+      end
+    end
+  endtask
+
+  // Updates of one entry at every spacing from back to back to six cycles,
+  // in both banks, over a ring-0 image of ones.
+  task automatic lms_same_entry();
+    int updates;
+    new_track(800, DATA_ONES, DATA_RANDOM);
+    updates = model.coef_updates;
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [3:0] windows [$];
+      int         spacings [$];
+      logic [3:0] first;
+      logic [3:0] second;
+
+      // one spacing per chain
+      for (int spacing = 2; spacing <= 6; spacing++) begin
+        first = chain_window();
+        windows.delete();
+        spacings.delete();
+        for (int k = 0; k < CHAIN_UPDATES; k++) begin
+          windows.push_back(first);
+          spacings.push_back(spacing);
+        end
+        lms_chain($sformatf("%0d cycles apart", spacing), windows, spacings, 0);
+      end
+
+      // every spacing, gap cycles as spacers
+      first = chain_window();
+      windows.delete();
+      spacings.delete();
+      for (int spacing = 2; spacing <= 6; spacing++) begin
+        spacings.push_back(spacing);
+        spacings.push_back(spacing);
+      end
+      spacings.shuffle();
+      for (int k = 0; k <= spacings.size(); k++) windows.push_back(first);
+      lms_chain("with gaps", windows, spacings, 1);
+
+      // two entries in turn, which must not take each other's value
+      first = chain_window();
+      do second = chain_window(); while (second == first);
+      windows.delete();
+      spacings.delete();
+      for (int k = 0; k < 2 * CHAIN_UPDATES; k++) begin
+        windows.push_back(k % 2 ? second : first);
+        spacings.push_back($urandom_range(4, 2));
+      end
+      lms_chain("of two entries", windows, spacings, 0);
+
+      // other bank
+      if (pass == 0) begin
+        post_switch(0, 1, !model.bank);
+        hcycles(8);
+        push_word(1, 1, 4'($urandom), 0, $urandom);
+        wait_words();
+        wait_cmd();
+      end
+    end
+    note($sformatf("%0d chained updates of single entries read back in both banks", model.coef_updates - updates));
+  endtask
+
   task automatic test_lms();
     bring_up();
     load_table(0, LOAD_MODERATE);
@@ -2107,6 +2299,7 @@ module pangani_wpc_tb;
     switch_mid_verify(1, 0, 0);
     switch_mid_verify(1, 1, 0);
     if (model.dropped_updates == 0) fail("stimulus: no LMS update was in flight at a bank switch");
+    lms_same_entry();
 
     check_touched_entries();
     check_active_weights();
