@@ -216,9 +216,10 @@ block's ``fabric_reset`` run kills::
     survivor 14 (all): rtl/wpc_lms.sv:241: the value after 'made_e6 <= 1'b0;' stuck at 0, in the logic of u_core.u_lms.made_e6
 
 It drops the bypass of an LMS update whose entry was written three cycles
-before. No run drives such a pair of updates on purpose, and the grade's
+before. No run drove such a pair of updates on purpose, and the grade's
 mutant results before 048347c were not kept, so whether the ``lms`` run's
-new trials lost the kill is not known.
+new trials lost the kill is not known. Section 6 adds the missing
+stimulus.
 
 With runs/signoff.csv renewed (d59f7e2), the runs under the release bars
 ran side by side on the same builds, each with its own output folder::
@@ -244,7 +245,44 @@ scan flops in chains           4,391        4,388        4,391        4,388
 =============================  ===========  ===========  ===========  ===========
 
 The integration notes, sections 5.1, 5.2, 8, 9 and 11, take their
-figures from these two runs. Not run here: CI on the commits after
-00107d7 (its inputs are unchanged but for documents and the ECO proc,
-which ``make ci`` does not reach), and the bench of the 1.0 GHz block at
-other seeds than the sign-off command's.
+figures from these two runs.
+
+6. Chained LMS updates of one entry
+===================================
+
+The ``lms`` run of c987438 ends with chains of LMS updates to one table
+entry. Over a track whose ring-0 image is all ones, six candidates with
+the same write bits follow each other 2 (back to back), 3, 4, 5 or 6
+cycles apart, with write words between them; one chain takes every
+spacing twice in shuffled order with gap cycles between, and one
+alternates two entries. Each candidate's error has a magnitude of 16 to
+127, so every update moves the coefficient. The chains run in bank 0 and,
+after a ``SWITCH`` with the bank enable, in bank 1: 106 updates in all.
+After each chain every copy of every touched entry is read with
+``TABLE_READ`` and compared with the reference model. Two stimulus checks
+fail a chain that made fewer updates than planned or left the model at
+another value. The chains come after every earlier part of the run, so
+its earlier stimulus is unchanged.
+
+With ``made_e6`` held at 0 in a copy of the RTL, the run fails at both
+clocks and at seeds 1 and 2 (Verilator builds of the bench)::
+
+    ERROR at 13797.167 ns: LMS chain 3 cycles apart: TABLE_READ of bank 0 entry 95 copy 0 gives ff01bffb (coefficient -1018), model 0187bffb (coefficient 1566)
+
+Only the 3-cycle spacing fails, the case that the bypass serves. On the
+RTL of 2349a18 every run passes. ``signoff run --only
+lock,design,bench,gatesim,mutants,coverage`` at c987438 on the builds of
+release-11 and release-g10 gave for each block 16 of 16 bench items, 24
+of 24 gate-level items, 97.0% of lines and 96.1% of branches, and 29 of
+30 mutants caught with the two known survivors; ``made_e6`` is caught by
+the ``lms`` run at both clocks. The ``lms`` run grows from about 22,000
+to 26,000 ``cclk`` cycles.
+
+The chains have these limits: candidates are every second verify word,
+so two candidates one cycle apart cannot occur; a bank switch drops the
+updates in flight, so the same entry of both banks is never updated
+within a few cycles; and the chains run at one LMS step with errors far
+from saturation. The stimulus check repeats the update rule of the
+interface specification to plan each chain, while the pass or fail of
+the read-back rests on the reference model alone. The whole sign-off run
+was not repeated with this bench.

@@ -201,23 +201,24 @@ Open, or thinner than the targets:
 
 The testbench (tb/pangani_wpc_tb.sv, with the reference model in
 model/wpc_ref_model.sv) has twelve runs, all passing on the RTL of this
-commit (the `--record` runs of release-11 and release-g10: 16 of 16 bench
-items at each clock, 97.0% of lines and 96.1% of branches). Two drawn
-mutants survive at both clocks, each checked by a directed probe and left
-because the specification does not define what it changes: a
-`WEIGHT_READ` wait two cycles shorter with the same result
-(`wpc_command.sv`, `wait_count[1]`), and `rdata_q` loaded in cycles where
-AHB-Lite leaves `HRDATA` undefined (`wpc_ahb.sv`,
+commit (`signoff run --only lock,design,bench,gatesim,mutants,coverage`
+at c987438 on the builds of release-11 and release-g10: 16 of 16 bench
+items and 24 of 24 gate-level items at each clock, 97.0% of lines and
+96.1% of branches). Two drawn mutants survive at both clocks, each
+checked by a directed probe and left because the specification does not
+define what it changes: a `WEIGHT_READ` wait two cycles shorter with the
+same result (`wpc_command.sv`, `wait_count[1]`), and `rdata_q` loaded in
+cycles where AHB-Lite leaves `HRDATA` undefined (`wpc_ahb.sv`,
 `read_pending`). The reference model treats a `SWITCH` to the bank
 already active, with an LMS update in flight, as a stimulus error, where
 the RTL and the interface specification drop nothing, so the bench does
-not drive that case. A third mutant survives in the grade's run
-(909 ps) alone: `made_e6` held at 0 (`wpc_lms.sv`), which loses the
-bypass of an LMS update to an entry written three cycles before. At
-1.0 GHz the `fabric_reset` run kills it through its random data, but no
-run drives such a pair of updates on purpose. Whether it survived the
-grade's runs before the `lms` run gained its `SWITCH` trials (048347c)
-was not recorded.
+not drive that case. The `lms` run ends with chains of LMS updates to one
+entry, 2 to 6 cycles apart, read back in every copy: the grade's
+mutation run at e140dce had left `made_e6` held at 0 (`wpc_lms.sv`)
+alive, because no run drove an update to an entry written three cycles
+before, and the chains now kill it at both clocks
+([runs/command_end.rst](runs/command_end.rst), section 6). Release 1.3's
+runs used the bench before the chains.
 
 What the sign-off command left out, as its notes say: the RTL comparison
 and the netlist equivalence hold `scan_en` and `test_mode` at 0, and 24 of
@@ -362,7 +363,7 @@ database into `build/pangani_wpc/views/`. The integration notes, section
 
 ## Releases
 
-Release 1.3 is this commit, with both blocks built from the current RTL
+Release 1.3 is commit e84ab49, with both blocks built from the current RTL
 (2349a18), which mends the three faults of release 1.2 at the fabric end
 of the compute reset and ends a command at the first sample of its
 acknowledge (section "Status"). Its runs are release-11 (the 1.0 GHz
@@ -379,8 +380,11 @@ pangani_wpc: 28 passed` and `SIGNOFF PASS pangani_wpc_1100: 28 passed`,
 and the runs under the release bars at d59f7e2, whose files differ from
 e140dce's only in runs/signoff.csv and the run record, gave
 `SIGNOFF PASS pangani_wpc: 29 passed` and `SIGNOFF PASS
-pangani_wpc_1100: 29 passed`. This commit differs from d59f7e2 only in documents,
-run records and pictures. Every own script (`make check-own`), the
+pangani_wpc_1100: 29 passed`. e84ab49 differs from d59f7e2 only in
+documents, run records and pictures. The bench of c987438, which adds the
+LMS chains after the release, passed the function checks on the same
+builds (section "Status", the testbench paragraph); the whole sign-off
+run was not repeated with it. Every own script (`make check-own`), the
 four-state reset check (`scripts/reset_xcheck.sh`) and the grade's pin
 order comparison (`make check-grade-pins`) passed on both builds. No ECO
 script or patch outside the flow was used: the ECO of each block is the
