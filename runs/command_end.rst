@@ -284,5 +284,10 @@ updates in flight, so the same entry of both banks is never updated
 within a few cycles; and the chains run at one LMS step with errors far
 from saturation. The stimulus check repeats the update rule of the
 interface specification to plan each chain, while the pass or fail of
-the read-back rests on the reference model alone. The whole sign-off run
-was not repeated with this bench.
+the read-back rests on the reference model alone.
+
+The runs under the release bars were repeated with this bench at 25b82aa
+on the same builds, side by side::
+
+    SIGNOFF PASS pangani_wpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pangani_wpc_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

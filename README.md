@@ -218,7 +218,8 @@ mutation run at e140dce had left `made_e6` held at 0 (`wpc_lms.sv`)
 alive, because no run drove an update to an entry written three cycles
 before, and the chains now kill it at both clocks
 ([runs/command_end.rst](runs/command_end.rst), section 6). Release 1.3's
-runs used the bench before the chains.
+runs used the bench before the chains; its builds passed the sign-off
+command under the release bars again with them (section "Releases").
 
 What the sign-off command left out, as its notes say: the RTL comparison
 and the netlist equivalence hold `scan_en` and `test_mode` at 0, and 24 of
@@ -383,8 +384,10 @@ e140dce's only in runs/signoff.csv and the run record, gave
 pangani_wpc_1100: 29 passed`. e84ab49 differs from d59f7e2 only in
 documents, run records and pictures. The bench of c987438, which adds the
 LMS chains after the release, passed the function checks on the same
-builds (section "Status", the testbench paragraph); the whole sign-off
-run was not repeated with it. Every own script (`make check-own`), the
+builds (section "Status", the testbench paragraph), and the runs under the
+release bars on the same builds at 25b82aa, with that bench, gave `SIGNOFF
+PASS pangani_wpc: 29 passed` and `SIGNOFF PASS pangani_wpc_1100:
+29 passed` again. Every own script (`make check-own`), the
 four-state reset check (`scripts/reset_xcheck.sh`) and the grade's pin
 order comparison (`make check-grade-pins`) passed on both builds. No ECO
 script or patch outside the flow was used: the ECO of each block is the
